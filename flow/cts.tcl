@@ -14,48 +14,8 @@ unset_case_analysis [get_ports scan_en]
 # estimated on M5 (19 ohm/um), where its upper levels run.
 set_wire_rc -clock -layer M5
 
-set db    [ord::get_db]
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-set core  [$block getCoreArea]
-
-proc master {name} {
-  set found [$::db findMaster $name]
-  if {$found eq "NULL"} {
-    error "no cell $name"
-  }
-  return $found
-}
-
-proc um {value} {
-  expr {int(round($value * $::dbu))}
-}
-
-# new buffer between a driver pin and every load of its net
-proc buffer_after {net cell name location} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  set buffer [odb::dbInst_create $::block [master $cell] $name]
-  set out [odb::dbNet_create $::block ${name}_out]
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $out
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $out
-  $buffer setLocation {*}$location
-  $buffer setPlacementStatus PLACED
-  return $buffer
-}
-
-proc centre {object} {
-  set box [$object getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
+source flow/clocks.tcl
+set core [$block getCoreArea]
 
 # ----------------------------------------------------------------------------
 # Macro clock pins
@@ -157,9 +117,14 @@ for {set band 0} {$band < $bands} {incr band} {
   lappend tap_report [format "%-18s %8.1f %6d" clock_tap_$band [expr {double($y) / $dbu}] [llength $members]]
 }
 
-# Feed and trunk get twice the width and spacing of the layer, to halve
-# their resistance and coupling.
-create_ndr -name clock_trunk -width {*2} -spacing {*2}
+# Feed and trunk run on M6 and M7 at 0.16 um, five times the minimum and
+# the first wider entry of those layers' width tables (twice the minimum
+# broke M4.W.3 at sign-off and left Rect Only markers on M5 that the
+# detailed router did not clear). Their spacing is the table's for wide
+# wires on M6 and M7 and twice the minimum below, where they meet the pins
+# at the minimum width.
+create_ndr -name clock_trunk -width {M6 0.16 M7 0.16} \
+  -spacing {M1 *2 M2 *2 M3 *2 M4 *2 M5 *2 M6 0.072 M7 0.072}
 foreach net [concat $feed_net [dict values $halves]] {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
@@ -241,6 +206,28 @@ puts "root buffers removed behind taps and gates: $roots_removed"
 # trees towards the sinks, which left the clk_afe mux 150 um from its pin
 # and its select net at 345 ps of slew, so the muxes are put back after it
 # and the long clock wires from them are buffered again.
+# Buffers that placement put on the nets from the ports to a mux stand
+# where the mux stood then: one left the clk_afe port net running 75 um
+# south and back, 110 ps before the mux. They are brought to the mux too.
+proc port_buffers {inst} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set up [$driver getInst]
+      if {![string match BUF* [[$up getMaster] getName]] && ![string match INV* [[$up getMaster] getName]]} break
+      if {[string match u_clk_*_mux.* [$up getName]]} break
+      lappend found $up
+      set net [[$up findITerm A] getNet]
+    }
+  }
+  return $found
+}
+
+set entry_buffers 0
 foreach clock {dsp afe oam reg} {
   set pin [lindex [[$block findBTerm clk_$clock] getBPins] 0]
   lassign [centre $pin] x y
@@ -248,8 +235,14 @@ foreach clock {dsp afe oam reg} {
     set inst [$block findInst u_clk_${clock}_mux.$part]
     $inst setLocation $x [expr {[$core yMax] - [um 1.0]}]
     $inst setPlacementStatus PLACED
+    foreach buffer [port_buffers $inst] {
+      $buffer setLocation $x [expr {[$core yMax] - [um 2.0]}]
+      $buffer setPlacementStatus PLACED
+      incr entry_buffers
+    }
   }
 }
+puts "buffers on the port nets moved to the muxes: $entry_buffers"
 
 repair_clock_nets
 detailed_placement
@@ -359,113 +352,11 @@ detailed_placement
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Tap trees against each other
+# Tap trees against each other, clk_afe against the gearbox
 # ----------------------------------------------------------------------------
-# The tree builder balances each tap tree on its own. A tree whose
-# registers are clocked well ahead of the latest tree gets a buffer at its
-# root, which narrows the skew without raising the latest arrival.
-proc register_latencies {corner} {
-  set found [dict create]
-  dict for {pin times} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_dsp] {
-    dict set found [sta::get_full_name $pin] [expr {1e12 * [dict get $times $corner]}]
-  }
-  return $found
-}
-
-proc tree_mean {root latencies} {
-  set sum 0.0
-  set count 0
-  set nets [list [[$root findITerm [expr {[$root findITerm GCLK] ne "NULL" ? "GCLK" : "Y"}]] getNet]]
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets net]
-    # dummy loads of the tree builder drive no net
-    if {$net eq "NULL"} continue
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set cell [[$inst getMaster] getName]
-      if {[string match BUF* $cell]} {
-        lappend nets [[$inst findITerm Y] getNet]
-      } elseif {[string match ICG* $cell]} {
-        lappend nets [[$inst findITerm GCLK] getNet]
-      } else {
-        # the timer names pins without the escapes of the database
-        set pin [string map {\\ ""} "[$inst getName]/[[$iterm getMTerm] getName]"]
-        if {[dict exists $latencies $pin]} {
-          set sum [expr {$sum + [dict get $latencies $pin]}]
-          incr count
-        }
-      }
-    }
-  }
-  if {$count == 0} {
-    error "no register found below [$root getName]"
-  }
-  expr {$sum / $count}
-}
-
-set roots $taps
-foreach iterm $trunk_gates {
-  lappend roots [$iterm getInst]
-}
-set tree_delays 0
-set balance_window 45.0
-for {set round 0} {$round < 3} {incr round} {
-  set latencies [register_latencies slow]
-  set means {}
-  foreach root $roots {
-    lappend means [tree_mean $root $latencies]
-  }
-  set latest [tcl::mathfunc::max {*}$means]
-  set moved 0
-  foreach root $roots mean $means {
-    puts [format "tree balance round %d: %-48s %6.1f ps" $round [$root getName] $mean]
-    if {$mean > $latest - $balance_window} continue
-    set pin [expr {[$root findITerm GCLK] ne "NULL" ? "GCLK" : "Y"}]
-    lassign [centre $root] x y
-    buffer_after [[$root findITerm $pin] getNet] BUFx12_ASAP7_75t_L clock_balance_${round}_$moved [list $x $y]
-    incr moved
-    incr tree_delays
-  }
-  if {$moved == 0} break
-  detailed_placement
-  estimate_parasitics -placement
-}
-
-# ----------------------------------------------------------------------------
-# clk_afe against clk_dsp at the gearbox
-# ----------------------------------------------------------------------------
-# The gearbox crossing is timed single cycle with same-edge hold, so the
-# clk_afe registers are brought to the mean arrival of the clk_dsp
-# registers of the gearbox by buffers between the mux and the tree.
-proc mean_latency {clock pattern corner} {
-  set sum 0.0
-  set count 0
-  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
-    if {![string match $pattern [sta::get_full_name $pin]]} continue
-    set sum [expr {$sum + [dict get $corners $corner]}]
-    incr count
-  }
-  if {$count == 0} {
-    error "no $clock register matches $pattern"
-  }
-  expr {1e12 * $sum / $count}
-}
-
-set afe_mux [$block findInst u_clk_afe_mux.u_mux]
-set afe_delays 0
-for {set step 0} {$step < 24} {incr step} {
-  set target [mean_latency clk_dsp u_gearbox.* slow]
-  set actual [mean_latency clk_afe * slow]
-  puts [format "afe balance step %d: clk_dsp gearbox %.1f ps, clk_afe %.1f ps" $step $target $actual]
-  if {$actual > $target - 12.0} break
-  lassign [centre $afe_mux] x y
-  buffer_after [[$afe_mux findITerm Y] getNet] BUFx2_ASAP7_75t_L clock_afe_delay_$step [list $x [expr {$y - [um 1.0]}]]
-  incr afe_delays
-  detailed_placement
-  estimate_parasitics -placement
-}
-
+set placement_refresh {detailed_placement; estimate_parasitics -placement}
+set tree_delays [balance_trees clock_balance 45.0 $placement_refresh]
+set afe_delays [balance_afe clock_afe_delay $placement_refresh]
 # ----------------------------------------------------------------------------
 # Constraints after the tree
 # ----------------------------------------------------------------------------
@@ -513,6 +404,7 @@ puts $report ""
 puts $report "root buffers removed behind taps and gates: $roots_removed"
 puts $report "tap tree balance buffers: $tree_delays"
 puts $report "clk_afe delay buffers at the mux: $afe_delays"
+puts $report "buffers on the port nets moved to the muxes: $entry_buffers"
 puts $report ""
 puts $report [format "%-56s %-40s %8s %6s" macro_pin leaf_buffer dist_um levels]
 foreach row $hung {
