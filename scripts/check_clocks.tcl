@@ -294,6 +294,7 @@ dict for {name value} $latency {
 }
 
 set domain_lines {}
+set extreme_lines {}
 set domain_mean [dict create]
 set domain_latest [dict create]
 foreach domain [lsort [dict keys $domains]] {
@@ -327,6 +328,14 @@ foreach domain [lsort [dict keys $domains]] {
 
   lappend domain_lines [format "%-9s %7d %9.1f %9.1f %9.1f %9.1f  %s" $domain [llength $all] $mean $latest \
     $earliest $skew $latest_pin]
+  # the sinks that set the skew, for the record
+  set count [expr {min(6, [llength $regular])}]
+  foreach {end entries} [list earliest [lrange $regular 0 [expr {$count - 1}]] \
+                             latest [lreverse [lrange $regular end-[expr {$count - 1}] end]]] {
+    foreach entry $entries {
+      lappend extreme_lines [format "%-9s %-9s %9.1f  %s" $domain $end [lindex $entry 1] [lindex $entry 0]]
+    }
+  }
 
   if {$skew > $skew_max} {
     lappend failures [format "%s skew %.1f ps from %s to %s, limit %.0f" $domain $skew $early_pin $late_pin $skew_max]
@@ -431,6 +440,12 @@ puts $report ""
 puts $report "Latency of every sink in ps, midway between early and late arrival"
 puts $report [format "%-9s %7s %9s %9s %9s %9s  %s" domain sinks mean latest earliest skew "latest sink"]
 foreach line $domain_lines {
+  puts $report $line
+}
+puts $report ""
+puts $report "Earliest and latest sinks of each domain in ps, scheduled offsets left out"
+puts $report [format "%-9s %-9s %9s  %s" domain end latency sink]
+foreach line $extreme_lines {
   puts $report $line
 }
 puts $report ""
