@@ -12,11 +12,12 @@ CELL_GDS   := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_2
 CELL_LEFS  := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MACRO_LEFS := $(foreach master,fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46 fakeram7_256x32,$(FLOW_HOME)/platforms/asap7/lef/$(master).lef)
 
-.PHONY: stitch cts groute route eco final gds views backend check-modes signoff-timing routed-picture
+.PHONY: stitch cts groute shift-hold route eco final gds views backend check-modes signoff-timing routed-picture
 
 stitch:  $(FLOW)/6_stitch.odb
 cts:     $(FLOW)/7_cts.odb
 groute:  $(FLOW)/8_groute.odb
+shift-hold: $(FLOW)/8_shift_hold.odb
 route:   $(FLOW)/9_route.odb
 eco:     $(FLOW)/10_eco.odb
 final:   $(FLOW)/11_final.odb
@@ -46,13 +47,20 @@ $(FLOW)/7_cts.odb: $(FLOW)/7_cts.inputs
 # Routing
 # ----------------------------------------------------------------------------
 $(FLOW)/8_groute.inputs: $(FLOW)/7_cts.odb FORCE
-	$(call refresh_inputs,$@,$(FLOW)/7_cts.odb flow/groute.tcl flow/reports.tcl $(SETTINGS) $(SDC_FILES))
+	$(call refresh_inputs,$@,$(FLOW)/7_cts.odb flow/groute.tcl flow/clocks.tcl flow/reports.tcl $(SETTINGS) $(SDC_FILES))
 
 $(FLOW)/8_groute.odb: $(FLOW)/8_groute.inputs
 	$(call run_stage,8_groute,$(OPENROAD) flow/groute.tcl)
 
-$(FLOW)/9_route.inputs: $(FLOW)/8_groute.odb FORCE
-	$(call refresh_inputs,$@,$(FLOW)/8_groute.odb flow/route.tcl flow/reports.tcl $(SETTINGS) $(SDC_FILES))
+# Hold in shift mode, repaired on the global routes before the router
+$(FLOW)/8_shift_hold.inputs: $(FLOW)/8_groute.odb FORCE
+	$(call refresh_inputs,$@,$(FLOW)/8_groute.odb flow/shift_hold.tcl flow/reports.tcl $(SETTINGS) $(SDC_FILES))
+
+$(FLOW)/8_shift_hold.odb: $(FLOW)/8_shift_hold.inputs
+	$(call run_stage,8_shift_hold,$(OPENROAD) flow/shift_hold.tcl)
+
+$(FLOW)/9_route.inputs: $(FLOW)/8_shift_hold.odb FORCE
+	$(call refresh_inputs,$@,$(FLOW)/8_shift_hold.odb flow/route.tcl flow/reports.tcl $(SETTINGS) $(SDC_FILES))
 
 $(FLOW)/9_route.odb: $(FLOW)/9_route.inputs
 	$(call run_stage,9_route,$(OPENROAD) flow/route.tcl)

@@ -29,6 +29,42 @@ global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 
 # ----------------------------------------------------------------------------
+# Clock balance on routing parasitics
+# ----------------------------------------------------------------------------
+# The tree stage balances on placement estimates, which take every clock
+# wire at the resistance of a minimum M5 wire. The trunk runs wide on M6
+# and M7, and the global routes put its registers some 80 ps earlier than
+# that estimate and clk_afe 60 ps behind the gearbox, so the tap trees and
+# clk_afe are balanced again here and the SDC is read again for the port
+# budgets.
+source flow/clocks.tcl
+set clock_file $build_dir/reports/groute_clocks.txt
+close [open $clock_file w]
+clock_table $clock_file "Register clock arrival at global routing, ahead of the balance"
+set route_refresh {
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
+global_route -start_incremental
+set tree_delays [balance_trees groute_balance 45.0 $route_refresh]
+set afe_change  [balance_afe groute_afe $route_refresh]
+detailed_placement
+global_route -end_incremental
+read_constraints constraints/dmtrx_func.sdc
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+# The balance edits the netlist through the database, and each net it
+# touches stays marked as changed after a routing estimate, which the
+# resizer refuses (EST-0104). Only the placement estimate clears those
+# marks, so it runs once before the routing estimate that the repair uses.
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+clock_table $clock_file "After the balance: $tree_delays tap tree buffers added, clk_afe delay buffers changed by $afe_change"
+puts [exec cat $clock_file]
+
+# ----------------------------------------------------------------------------
 # Repair on routing parasitics
 # ----------------------------------------------------------------------------
 # Each repair is legalized and its nets routed again incrementally.

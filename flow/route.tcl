@@ -4,9 +4,9 @@
 source flow/settings.tcl
 source flow/reports.tcl
 
-read_checkpoint $build_dir/8_groute.odb {slow fast}
+read_checkpoint $build_dir/8_shift_hold.odb {slow fast}
 if {![grt::have_routes]} {
-  error "8_groute.odb holds no global routes"
+  error "8_shift_hold.odb holds no global routes"
 }
 
 # ----------------------------------------------------------------------------
