@@ -71,9 +71,18 @@ $(FLOW)/9_route.odb: $(FLOW)/9_route.inputs
 $(FLOW)/10_eco.inputs: $(FLOW)/9_route.odb FORCE
 	$(call refresh_inputs,$@,$(FLOW)/9_route.odb flow/eco.tcl flow/reports.tcl $(SETTINGS) $(SDC_FILES))
 
+# The router of the func session can stop on nets next to the new cells
+# that it was not asked to touch (DRT-0206). The session then runs once
+# more with those nets' wires taken off as well; its first log is kept.
+ECO_FUNC  := FLOW_ECO_MODE=func $(OPENROAD) flow/eco.tcl
+ECO_BROKE := grep '^Error: checkConnectivity break' $(FLOW)/logs/10_eco.log | awk '{print $$NF}' | sort -u | tr '\n' ' '
+ECO_RETRY := ( $(ECO_FUNC) || { nets=$$($(ECO_BROKE)); test -n "$$nets" || exit 1; \
+               cp $(FLOW)/logs/10_eco.log $(FLOW)/logs/10_eco_first.log; \
+               FLOW_ECO_REROUTE="$$nets" $(ECO_FUNC); } )
+
 $(FLOW)/10_eco.odb: $(FLOW)/10_eco.inputs
 	$(call run_stage,10_eco_shift,FLOW_ECO_MODE=shift $(OPENROAD) flow/eco.tcl)
-	$(call run_stage,10_eco,FLOW_ECO_MODE=func $(OPENROAD) flow/eco.tcl)
+	$(call run_stage,10_eco,$(ECO_RETRY))
 
 # ----------------------------------------------------------------------------
 # Finishing and GDS

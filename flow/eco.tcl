@@ -114,6 +114,19 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# A first attempt whose router stopped on nets it had not been asked to
+# touch (DRT-0206 on the clock port nets beside new hold buffers) names
+# them here, so that they are routed again from their guides.
+if {[info exists ::env(FLOW_ECO_REROUTE)]} {
+  foreach name $::env(FLOW_ECO_REROUTE) {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "ECO: no net $name to route again"
+    }
+    dict set touched $name $net
+  }
+  puts "ECO $mode: routed again after a first attempt: $::env(FLOW_ECO_REROUTE)"
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
