@@ -254,8 +254,10 @@ estimate_parasitics -placement
 # Macro clocks on the register tree
 # ----------------------------------------------------------------------------
 # Each macro clock pin gets a buffer of its own, fed from the input of the
-# nearest leaf buffer of the register tree, so that the macro is clocked
-# with the registers around it. An offset moves the feed up the tree.
+# nearest leaf buffer of the register tree and of the same cell as that
+# leaf, so that the macro is clocked with the registers around it. A BUFx4
+# on the 25 fF pin put the macros 30 ps after the latest register once
+# routed. An offset moves the feed up the tree.
 # Only leaves of the free clk_dsp tree qualify: a leaf behind a clock gate
 # would stop the macro with its registers.
 proc under_tap {inst} {
@@ -335,7 +337,7 @@ foreach entry $macro_clocks {
   dict unset offsets $pin_name
 
   regsub -all {[^A-Za-z0-9]+} "[$inst getName]_[[$iterm getMTerm] getName]" _ name
-  set buffer [odb::dbInst_create $block [master BUFx4_ASAP7_75t_L] clock_macro_$name]
+  set buffer [odb::dbInst_create $block [$best getMaster] clock_macro_$name]
   set net [odb::dbNet_create $block clock_macro_${name}_out]
   [$buffer findITerm A] connect $source
   [$buffer findITerm Y] connect $net

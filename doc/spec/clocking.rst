@@ -19,8 +19,14 @@ down the centre line to two trunk drivers in the middle of the core, one
 for the north half of the trunk and one for the south half. A trunk driven
 from its middle reaches its ends about 20 ps apart at the slow corner,
 where one driven from the north edge would spread its taps by several
-times that. Feed and trunk nets carry a non-default rule of twice the
-width and twice the spacing of the layer.
+times that. Feed and trunk nets run on M6 and M7 under a non-default rule
+of 0.16 um width, the next width that the kit's width table allows above
+the minimum of 0.032 um, with 0.072 um spacing on M6 and M7 and twice the
+spacing below. Twice the minimum width is not in that table on M4 (rule
+M4.W.3), and on M5 it left markers that the router did not clear. Repair
+buffers that land on a port's net ahead of a clock mux are moved to the
+mux input pin, since a buffer left midway on that wire delayed clk_afe by
+110 ps.
 
 The registers and small clock gates of clk_dsp are sorted by height and
 cut into eight bands of equal count (851 sinks each), and each band has a
@@ -53,15 +59,25 @@ each tree's mean register arrival is then compared with the latest, and
 a tree more than 45 ps ahead gets a BUFx12 at its root, at most three
 times. This narrows the skew without moving the latest arrival.
 
+The placement estimate takes every clock wire at the resistance of a
+minimum M5 wire, and the wide trunk on M6 and M7 is faster than that, so
+the tap trees come out some 80 ps earlier on the global routes than the
+tree stage saw. The global routing stage (``flow/groute.tcl``) therefore
+repeats the same balance, and the clk_afe delay chain adjustment of the
+next section, on global-routing parasitics before its timing repair, and
+reads the SDC again afterwards.
+
 11.2 Macro clocks
 -----------------
 
 The rclk, wclk and clk pins of the fourteen macros are taken off the net
 before the tree is built, because the builder would put them on a tree of
-their own. Afterwards each pin gets a BUFx4 of its own, fed from the input
-net of the nearest leaf buffer of a tap tree. The macro is thus clocked
-with the registers around it, one buffer later than the leaf's parent like
-those registers. Leaves behind a clock gate never qualify, since the gate
+their own. Afterwards each pin gets a buffer of its own, of the same cell
+as the nearest leaf buffer of a tap tree (BUFx12) and fed from that
+leaf's input net. The macro is thus clocked with the registers around it,
+one buffer later than the leaf's parent like those registers. A BUFx4 on
+the macro's 25 fF clock pin arrived 30 ps after the latest register of
+the routed design. Leaves behind a clock gate never qualify, since the gate
 would stop the macro with them.
 
 11.3 clk_afe at the gearbox
@@ -73,7 +89,8 @@ registers of the gearbox. The clk_afe tree alone arrives about 220 ps at
 the slow corner, against about 320 ps for the gearbox registers. BUFx2
 cells are added one at a time between the clk_afe mux and its tree until
 the mean clk_afe arrival is within 12 ps of the mean arrival of the
-gearbox's clk_dsp registers. Note that the ADC inputs, whose minimum
+gearbox's clk_dsp registers. At global routing a delay buffer is taken
+out again where clk_afe arrives more than 6 ps late. Note that the ADC inputs, whose minimum
 input delay is 0 at the clk_afe pin, then need hold buffers of about the
 same delay.
 
