@@ -9,9 +9,14 @@ patience = 4
 # the gearbox crossing is timed as a synchronous path.
 related_clocks = [["clk_afe", "clk_dsp"]]
 
+# The routed database under judgement; an earlier one can be named while
+# working (-D routed=9_route with --only).
+[vars]
+routed = "11_final"
+
 [files]
 synth = "build/flow/1_synth.v"
-odb   = "build/flow/11_final.odb"
+odb   = "build/flow/$routed.odb"
 gds   = "build/flow/11_final.gds"
 
 # ============================================================================
