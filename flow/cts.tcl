@@ -244,6 +244,54 @@ foreach clock {dsp afe oam reg} {
 }
 puts "buffers on the port nets moved to the muxes: $entry_buffers"
 
+# ----------------------------------------------------------------------------
+# Far registers
+# ----------------------------------------------------------------------------
+# The builder hangs a register that stands far from the rest of its clock
+# on the nearest leaf all the same. The clk_afe reset synchronizer, 80 um
+# from the AFE input registers, ended 110 um of leaf wire from its buffer,
+# at 70 ps of slew at TT against a limit of 60. Registers more than 50 um
+# from their leaf buffer get a buffer of the leaf's cell halfway along.
+set far_limit [um 50.0]
+set far_buffers {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+  lassign [centre [$driver getInst]] dx dy
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+    if {[regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} continue
+    lassign [centre [$iterm getInst]] x y
+    if {abs($x - $dx) + abs($y - $dy) > $far_limit} {
+      lappend far $iterm
+    }
+  }
+  if {[llength $far] == 0} continue
+  set sx 0
+  set sy 0
+  foreach iterm $far {
+    lassign [centre [$iterm getInst]] x y
+    incr sx $x
+    incr sy $y
+  }
+  set x [expr {($dx + $sx / [llength $far]) / 2}]
+  set y [expr {($dy + $sy / [llength $far]) / 2}]
+  set name clock_far_[llength $far_buffers]
+  set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] $name]
+  set out [odb::dbNet_create $block ${name}_out]
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $out
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend far_buffers "$name [$net getName] [llength $far]"
+}
+puts "buffers halfway to far registers: [llength $far_buffers] ([join $far_buffers {, }])"
+
 repair_clock_nets
 detailed_placement
 
@@ -407,6 +455,7 @@ puts $report "root buffers removed behind taps and gates: $roots_removed"
 puts $report "tap tree balance buffers: $tree_delays"
 puts $report "clk_afe delay buffers at the mux: $afe_delays"
 puts $report "buffers on the port nets moved to the muxes: $entry_buffers"
+puts $report "buffers halfway to far registers: [llength $far_buffers]"
 puts $report ""
 puts $report [format "%-56s %-40s %8s %6s" macro_pin leaf_buffer dist_um levels]
 foreach row $hung {

@@ -67,6 +67,14 @@ repeats the same balance, and the clk_afe delay chain adjustment of the
 next section, on global-routing parasitics before its timing repair, and
 reads the SDC again afterwards.
 
+The builder hangs a register that stands far from the rest of its clock
+on the nearest leaf all the same. The clk_afe reset synchronizer stands
+80 um from the AFE input registers, and its leaf wire was 110 um long,
+with 70 ps of clock slew at TT against a limit of 60 ps. A register more
+than 50 um from its leaf buffer therefore gets a buffer of the leaf's
+cell halfway along; in the current layout the two flops of the clk_afe
+reset synchronizer do.
+
 11.2 Macro clocks
 -----------------
 
@@ -99,26 +107,28 @@ same delay.
 
 Register arrival is measured midway between early and late arrival, over
 the registers of each clock with the macros left out. Skew is the latest
-less the earliest register arrival of the clock. The figures after the
-clock tree stage, with placement parasitics and clock wires estimated on
-M5, are given in the following table.
+less the earliest register arrival of the clock. The following table gives
+the figures of the flow at commit 137e823 (run 018) at three points: after
+the tree stage's repair, with placement parasitics and clock wires
+estimated on M5; after the balance at global routing; and after detailed
+routing, extracted (``reports/clock_tree.txt``, ``groute_clocks.txt`` and
+``route_clocks.txt`` under ``build/flow``).
 
-=======  ======  ========  ========  ========  ========
-Clock    Corner  Min ps    Mean ps   Max ps    Skew ps
-=======  ======  ========  ========  ========  ========
-clk_dsp  SS      281.8     305.1     335.5     53.6
-clk_dsp  FF      171.9     193.0     216.6     44.8
-clk_afe  SS      305.0     310.8     341.7     36.8
-clk_afe  FF      180.3     184.8     211.5     31.2
-clk_oam  SS      142.3     142.9     143.7     1.4
-clk_oam  FF      77.4      77.9      78.4      1.0
-clk_reg  SS      115.5     116.1     116.4     0.9
-clk_reg  FF      62.8      63.3      63.7      0.9
-=======  ======  ========  ========  ========  ========
+=======  ======  =================  =================  =================
+Clock    Corner  Tree: mean / skew  Global route       Routed
+=======  ======  =================  =================  =================
+clk_dsp  SS      355.5 / 53.9       279.6 / 55.7       288.2 / 50.2
+clk_dsp  FF      239.4 / 51.0       165.1 / 33.0       181.3 / 30.4
+clk_afe  SS      349.6 / 36.6       267.0 / 32.7       253.7 / 29.5
+clk_afe  FF      208.4 / 31.1       158.6 / 27.7       150.8 / 25.1
+clk_oam  SS      178.3 / 1.4        181.7 / 2.5        154.1 / 2.0
+clk_reg  SS      138.8 / 1.0        142.7 / 3.1        134.5 / 1.7
+=======  ======  =================  =================  =================
 
 The limits are 350 ps of insertion delay at SS on clk_dsp and clk_afe and
-80 ps of skew in every domain. The mean of clk_dsp is 25 ps above the
-planned 280 ps.
+80 ps of skew in every domain. The project's clock check, which counts the
+macro clock pins as well, reads 318.4 ps latest and 56.4 ps skew for
+clk_dsp at SS on the routed database.
 
 11.5 Scheduled offsets
 ----------------------
@@ -143,3 +153,19 @@ clock through a gate that scan_en holds open, and a synchronizer's first
 stage never ends a chain. Each scan port gets a BUFx2 at its pin. The
 order and the inversions of each chain are written to
 ``build/flow/scan_chains.txt`` for the shift simulation.
+
+11.7 Hold in shift mode
+-----------------------
+
+In shift mode every tree carries scan_clk, so the paths between domains
+become same-clock paths with a hold check, and the functional repair
+never sees them. A stage of its own (``flow/shift_hold.tcl``) repairs
+them on the global routes with the shift SDC, ahead of detailed routing,
+so that the router lays out the buffers once. The worst of them start in
+the short clk_reg and clk_oam trees (about 75 ps at FF against 165 ps for
+clk_dsp), which once routed come out earlier against clk_dsp than on the
+global routes. For that repair only, the early cell delays of those two
+trees are derated to 0.6 of the SDC's, which takes about 25 ps off their
+launch at FF; a margin of 40 ps on every endpoint instead would have
+buffered 15,348 scan hops. The ECO stage on the routed database repairs
+whatever remains, in one session a mode.
