@@ -14,3 +14,5 @@ run,design,stage,clk_dsp_wns_ps,clk_dsp_tns_ps,hold_ps,overflow,drc,cells,die_ar
 016,integrated top (run 015) after the ECO,final and sign-off timing,14.8,0.0,-73.3,0,3,72408,25964.1,14061,,,016_first_signoff.rst
 016,final database of run 015 after the ECO,sign-off,14.8,0.0,-73.3,0,9,72408,25964.1,9883,2.63,2.63,016_first_signoff.rst
 017,final database of run 015 after the ECO,sign-off (record),14.8,0.0,-73.3,0,9,72408,25964.1,9883,2.63,,016_first_signoff.rst
+018,placed integrated top from the tree stage,route and sign-off,16.4,0.0,4.2,0,0,73902,25964.1,9995.6,2.36,2.63,018_clock_hold_closure.rst
+019,placed integrated top from the tree stage,sign-off (record),15.8,0.0,4.6,0,0,73903,25964.1,9996.0,2.36,2.63,019_signoff_pass.rst

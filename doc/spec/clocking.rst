@@ -108,7 +108,7 @@ same delay.
 Register arrival is measured midway between early and late arrival, over
 the registers of each clock with the macros left out. Skew is the latest
 less the earliest register arrival of the clock. The following table gives
-the figures of the flow at commit 137e823 (run 018) at three points: after
+the figures of the flow at commit 2fc0f29 (run 019) at three points: after
 the tree stage's repair, with placement parasitics and clock wires
 estimated on M5; after the balance at global routing; and after detailed
 routing, extracted (``reports/clock_tree.txt``, ``groute_clocks.txt`` and
@@ -117,18 +117,20 @@ routing, extracted (``reports/clock_tree.txt``, ``groute_clocks.txt`` and
 =======  ======  =================  =================  =================
 Clock    Corner  Tree: mean / skew  Global route       Routed
 =======  ======  =================  =================  =================
-clk_dsp  SS      355.5 / 53.9       279.6 / 55.7       288.2 / 50.2
-clk_dsp  FF      239.4 / 51.0       165.1 / 33.0       181.3 / 30.4
-clk_afe  SS      349.6 / 36.6       267.0 / 32.7       253.7 / 29.5
-clk_afe  FF      208.4 / 31.1       158.6 / 27.7       150.8 / 25.1
-clk_oam  SS      178.3 / 1.4        181.7 / 2.5        154.1 / 2.0
-clk_reg  SS      138.8 / 1.0        142.7 / 3.1        134.5 / 1.7
+clk_dsp  SS      355.5 / 53.9       279.6 / 55.7       288.0 / 49.9
+clk_dsp  FF      239.4 / 51.0       165.1 / 33.0       181.1 / 30.3
+clk_afe  SS      349.8 / 58.4       267.7 / 59.1       253.9 / 55.3
+clk_afe  FF      208.5 / 39.5       159.0 / 40.7       150.8 / 37.9
+clk_oam  SS      178.3 / 1.4        181.7 / 2.5        153.0 / 1.9
+clk_reg  SS      138.8 / 1.0        142.7 / 3.1        132.8 / 1.8
 =======  ======  =================  =================  =================
 
-The limits are 350 ps of insertion delay at SS on clk_dsp and clk_afe and
-80 ps of skew in every domain. The project's clock check, which counts the
-macro clock pins as well, reads 318.4 ps latest and 56.4 ps skew for
-clk_dsp at SS on the routed database.
+The clk_afe skew is set by its reset synchronizer, one buffer later than
+the other clk_afe registers behind its halfway buffer. The limits are
+350 ps of insertion delay at SS on clk_dsp and clk_afe and 80 ps of skew
+in every domain. The project's clock check, which counts the macro clock
+pins as well, reads 318.3 ps latest and 56.3 ps skew for clk_dsp and
+302.3 ps latest for clk_afe at SS on the final database.
 
 11.5 Scheduled offsets
 ----------------------

@@ -12,44 +12,47 @@ at a symbol boundary. The block is one hardened level, `dmtrx`, on ASAP7 at
 
 ![Routed dmtrx](runs/routed.png)
 
-The picture shows the routed block (110 x 222 um core, run 015 after the
-ECO): the FFT's delay lines along the south edge, the tap and power-sum
-memories against the east edge, and the loading tables along the north
-edge, with signals on M2 to M7.
+The picture shows the routed block of run 019 (110 x 222 um core), drawn
+by `make routed-picture`: the macros, outlined, at the north edge, along
+the east edge, in the middle and in the south-east, and the signal wires
+on M2 to M4 in shades of blue, M5 in green, M6 in yellow and M7 in red.
 
 ## Targets and results
 
-The figures below come from the first full run of the `signoff` command
-(runs/016, verdict lines in runs/016_signoff_report.txt) on the final
-database and GDS built by the flow scripts of commit 0a4bc20, from the
-project's own checks on the same database (`make signoff-scripts`), and
-from the bench on the RTL. Figures that rest on the macros' typical-only
-views are estimates.
+The figures below come from the full run of the `signoff` command that
+signed the block off (run 019, verdict lines in runs/019_signoff_report.txt,
+figures in runs/signoff.csv) on the final database and GDS built by the
+flow scripts of commit 2fc0f29, from the project's own checks on the same
+database (`make signoff-scripts`), and from the bench on the RTL. Figures
+that rest on the macros' typical-only views are estimates. Slack is the
+worst over all paths of the mode; every total negative slack is 0.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput (workload) | at least 3,700 Mb/s | 3,705.8 Mb/s | sign-off bench |
 | Latency, first ADC word to last FEC word | at most 1,250 cycles | 1,145 cycles | sign-off bench |
-| Setup, func, SS / TT / FF | 0 ps | +14.8 / +251 / +379 ps | sign-off slack |
-| Hold, func, SS / TT / FF | 0 ps | +25.5 / +4.6 / **-11.5** ps | sign-off slack |
-| Setup, shift, SS | 0 ps | +6,954 ps | sign-off slack |
-| Hold, shift, SS / TT / FF | 0 ps | **-73.3 / -65.7 / -63.8** ps | sign-off slack |
-| Insertion delay at SS, clk_dsp (latest, mean) | at most 350 ps | 348.8 ps, 283.0 ps | own clock check |
-| Insertion delay at SS, clk_afe (latest, mean) | at most 350 ps | 303.5 ps, 286.7 ps | own clock check |
-| Skew at SS, clk_dsp / clk_afe | at most 80 ps | **110.9** / 22.9 ps | own clock check |
+| Setup, func, SS / TT / FF | 0 ps | +15.8 / +250.8 / +343.2 ps | sign-off slack |
+| Hold, func, SS / TT / FF | 0 ps | +16.7 / +12.3 / +4.6 ps | sign-off slack |
+| Setup, shift, SS / TT / FF | 0 ps | +6,769 / +7,075 / +7,243 ps | sign-off slack |
+| Hold, shift, SS / TT / FF | 0 ps | +25.8 / +12.3 / +4.6 ps | sign-off slack |
+| Insertion delay at SS, clk_dsp (latest, mean) | at most 350 ps | 318.3 ps, 288.0 ps | own clock check |
+| Insertion delay at SS, clk_afe (latest, mean) | at most 350 ps | 302.3 ps, 253.9 ps | own clock check |
+| Skew at SS, clk_dsp / clk_afe / clk_oam / clk_reg | at most 80 ps | 56.3 / 55.3 / 1.9 / 1.8 ps | own clock check |
+| Clock slew at registers, TT | at most 60 ps | 28.1 ps | sign-off clocks |
 | Scheduled offsets | early, at most 120 ps | none needed | signoff/offsets.tsv |
-| Hold buffers | under 10% of cell area | 5.63% | own cell check |
-| SLVT cells | at most 35% | 0.49% | own cell check |
-| Static IR drop, worst rail, each SRAM at 2.5 mW | at most 3% | 2.63% | sign-off ir |
-| Routing, DRC, LVS | clean | **1 open clock net, 3 Min_Area, 9 M4.W.3** | sign-off routing, drc, lvs |
+| Hold buffers | under 10% of cell area | 6.66% | own cell check |
+| SLVT cells | at most 35% | 0.60% | own cell check |
+| Static IR drop, worst rail, each SRAM at 2.5 mW | at most 3% | 2.63% (VSS), 2.36% (VDD) | sign-off ir |
+| Routing, DRC, LVS | clean | 0 opens, 0 router and 0 deck violations, 0 LVS opens or shorts | sign-off routing, drc, lvs |
 | Scan chains | 16, each under 1,000 flops | 16, at most 748 flops, all shift | own scan check |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | sign-off mutants |
-| Coverage, lines and branches | 90% | passed | sign-off coverage |
+| Coverage, lines and branches | 90% | 99.2%, 97.4% | sign-off coverage |
 | Gate-level runs, synthesized and final netlists | all pass | 24 of 24 items | sign-off gatesim |
 | Cells (planned size) | 52,000, corrected to 62,000 | 62,246 | sign-off size |
 
-Figures in bold miss their target. Each miss stands in signoff/pending with
-its cause.
+Power in the workload is 149.1 mW, 106.6 mW of it in the macros at their
+planned 2.5 mW each. The final database holds 73,903 standard cells in
+9,996 um2, 57.3% of the core.
 
 ## Building and testing
 
@@ -73,38 +76,52 @@ with numpy and pytest, and the ASAP7 platform of OpenROAD-flow-scripts in
 
 ## Status
 
-Nothing is signed off: the last full run of the `signoff` command
-(runs/016, second run with --record) passed 22 checks and failed 6, and
-every failing item is listed in signoff/pending. The RTL is frozen: a later RTL change needs a reason from a
-report, a review or a failing test. The outline is a core of 110.16 x
-222.48 um in a die of 114.48 x 226.80 um (die_area_um2 25,964) at 53%
-starting utilization.
+The block is signed off: the full run of the `signoff` command on the
+final database and GDS (run 019) ended in SIGNOFF PASS, with 28 checks
+passed and 6 with nothing to judge (frozen, antenna, rebuilt, levels,
+faults, and the record, which that run wrote). The project's own checks
+(`make signoff-scripts`) passed on the same database: clocks in both
+modes at SS and FF, cells, scan shift and the four-state reset
+simulation. The figures above come from commit 2fc0f29 of the flow.
 
-Closed: the specification (doc/specification.rst, doc/interface.rst) and the
-review record (doc/design_review.rst); the bit-exact model and its tests; the
-RTL of every unit at TAPS = 33; the testbench's twelve runs with coverage,
-mutants and gate-level runs passing; constraints by mode; the flow from
-synthesis to GDS with the views; 16 stitched scan chains; crossings,
-equivalence, RTL against netlist, structure, grid, power, IR drop, clocks,
-placement and macros at sign-off; the project's own cell, scan and
-four-state reset checks.
+The sign-off run left out, as its notes say: DRC ran on 56 of the die's
+276 windows (the default draw; further draws are in runs/019_signoff_pass.rst
+where made), and markers in 18 rules that stock blocks break too are not
+judged; ASAP7 has no LVS deck, so metal and vias were traced to the cells'
+pins with no device extracted; the macros are black boxes, and their
+timing (typical view only), power and drop are estimates; the netlist
+comparison rests on random cycles for 3 of 31,437 points.
+
+The RTL is frozen: a later RTL change needs a reason from a report, a
+review or a failing test. The outline is a core of 110.16 x 222.48 um in
+a die of 114.48 x 226.80 um (die_area_um2 25,964) at 53% starting
+utilization (53.14% measured at the floorplan).
+
+Closed: the specification (doc/specification.rst, doc/interface.rst) and
+the review record (doc/design_review.rst); the bit-exact model and its
+tests; the RTL of every unit at TAPS = 33; the testbench's twelve runs
+with coverage, mutants and gate-level runs passing; constraints by mode;
+the flow from synthesis to GDS with the views; 16 stitched scan chains;
+the clock trees (clk_dsp trunk under a non-default rule on M6 and M7,
+tap trees balanced on global routes, clk_afe balanced with the gearbox,
+macro clocks on the register tree); hold in both modes at SS and FF;
+every check of the sign-off command; the project's own clock, cell, scan
+and four-state reset checks.
 
 Open, by class:
 
-- Routing and decks: the north half of the clk_dsp trunk is open
-  (routing, LVS and parasitics), and 9 M4.W.3 markers lie on its
-  double-width M4 wires. The flow now keeps non-leaf clock nets on M6 and
-  M7, which has not yet been run through routing.
-- Timing: hold in shift mode (-73 ps, the flow repairs hold in functional
-  mode only), hold at FF in functional mode (-11.5 ps), and the clk_afe mux
-  select slew (345 ps against 320), which the flow now avoids.
-- Clocks: clk_dsp skew 110.9 ps after the ECO, against 80 (76.1 ps before
-  it).
+- Limits: the locked limits set the planned size (`cells`) to 104,000,
+  where the requirements give about 52,000 cells; sign-off's size bar is
+  then 156,000 synthesized cells instead of 78,000. The netlist has
+  60,248 logic cells (62,246 in all), inside both. The item stands in
+  signoff/pending as a project row.
 - Performance: the tone SNR of the KK front end without upsampling is about
   18 dB (review item M2), which no change inside the requirements' sample
   rate removes.
+- Flow: the ECO stage's retry of nets that its detailed router leaves
+  broken (DRT-0206) has not run since it was written, because no ECO
+  reroute was needed; it was built from the one failure seen.
+- Mutants: four survivors of the judged draw remain, each described in
+  doc/verification.rst with why no reachable state shows it.
 
 The design is flat, so flat timing across a hierarchy does not apply.
-`make signoff` has not yet been run in one piece from a clean checkout:
-the stages were built by their make targets and the command was run on
-their result.
