@@ -51,3 +51,8 @@ extracted; the macros are black boxes taken as their LEF pins, and their
 timing (typical view only), power and drop are estimates; the RTL against
 netlist comparison rests on 20,000 random cycles for 3 of 31,437 compare
 points and compares with scan_en and scan_mode at 0.
+
+Four further draws of the DRC windows on the same GDS
+(``signoff run --only drc --seed N`` for N = 1 to 4, each with its own
+--out) passed as well, each on 56 windows. How many of the 276 windows
+the five draws cover together was not computed.

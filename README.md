@@ -85,8 +85,8 @@ modes at SS and FF, cells, scan shift and the four-state reset
 simulation. The figures above come from commit 2fc0f29 of the flow.
 
 The sign-off run left out, as its notes say: DRC ran on 56 of the die's
-276 windows (the default draw; further draws are in runs/019_signoff_pass.rst
-where made), and markers in 18 rules that stock blocks break too are not
+276 windows (the default draw; four further draws of 56 windows also passed,
+runs/019_signoff_pass.rst), and markers in 18 rules that stock blocks break too are not
 judged; ASAP7 has no LVS deck, so metal and vias were traced to the cells'
 pins with no device extracted; the macros are black boxes, and their
 timing (typical view only), power and drop are estimates; the netlist
