@@ -16,3 +16,4 @@ run,design,stage,clk_dsp_wns_ps,clk_dsp_tns_ps,hold_ps,overflow,drc,cells,die_ar
 017,final database of run 015 after the ECO,sign-off (record),14.8,0.0,-73.3,0,9,72408,25964.1,9883,2.63,,016_first_signoff.rst
 018,placed integrated top from the tree stage,route and sign-off,16.4,0.0,4.2,0,0,73902,25964.1,9995.6,2.36,2.63,018_clock_hold_closure.rst
 019,placed integrated top from the tree stage,sign-off (record),15.8,0.0,4.6,0,0,73903,25964.1,9996.0,2.36,2.63,019_signoff_pass.rst
+020,clean checkout of commit 3b73341,make signoff in one piece,18.2,0.0,4.1,0,0,73911,25964.1,9996.8,2.36,2.63,020_clean_checkout.rst

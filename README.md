@@ -63,9 +63,14 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the model and unit tests (`make test`), the testbench with mutants on
 the RTL (`make bench`), the flow from synthesis through placement with the
 floorplan check (`make flow`), and the early sign-off of the placed database
-(`make early`). `make signoff` rebuilds every stage to GDS and runs the
-sign-off command and the project's own checks; it takes hours and runs
-outside CI. Build results go to `build/`.
+(`make early`). `make signoff` rebuilds every stage to GDS and the views,
+runs the sign-off command in full and then the project's own checks
+(`make signoff-scripts`), in one command; it runs outside CI. On a clean
+checkout of commit 3b73341 with an empty HOME it took 93 minutes on 8
+threads and ended in SIGNOFF PASS with every own check passing (run 020,
+runs/020_clean_checkout.rst); its figures lie within a few picoseconds of
+run 019's, since the build is not bit-identical. Build results go to
+`build/`.
 
 ## Tools
 
