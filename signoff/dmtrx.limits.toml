@@ -84,3 +84,9 @@ min = 3700
 [[goal]]
 figure = "bench_latency_cycles"
 max = 1250
+
+# Outline at 53% starting utilization, fixed at RTL freeze
+# (die 114.48 x 226.80 um, core 110.16 x 222.48 um)
+[[goal]]
+figure = "die_area_um2"
+max = 25965
