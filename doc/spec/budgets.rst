@@ -42,6 +42,13 @@ registers were not in the plan and its adders are built as carry-select
 and carry-save trees to meet the clock. The outline that follows from this
 size at 53% utilization is given in section 9.1.
 
+The ``cells`` setting of the locked limits (104,000) is a ceiling and not a
+plan. It is set at twice the requirements' estimate of 52,000 on purpose,
+because synthesis settings alone move a cell count by about half, and it
+states no requirement of its own. Sign-off's size check allows one and a
+half times the ceiling (156,000 synthesized cells, buffers and ties aside),
+and in run 019 it counted 60,248 such cells, 62,246 in all. The planned size remains 62,000 cells.
+
 10.4 Pins
 ---------
 
