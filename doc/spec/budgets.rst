@@ -28,7 +28,20 @@ The sum is about 1,160 cycles. The workload run of the testbench measures
 A symbol arrives every 544 clk_dsp cycles and carries up to 1,792 bits, so
 the block delivers 1,792 x 1.125 GHz / 544 = 3,705.9 Mb/s at full loading.
 The workload run measures 3,705.8 Mb/s between fec_last markers, against
-the limit of 3,700 Mb/s.
+the limit of 3,700 Mb/s (sign-off run 019).
+
+That figure counts the bits delivered to the FEC decoder at the bring-up
+loading of 7 bits on every tone, whether their decisions are right or not.
+It is not a rate of error-free bits. The tone SNR of the KK front end at the
+default carrier is about 18.1 dB (design review record, item M2), too low
+to decode 7 bits per tone even on an ideal channel. The bits per symbol
+that the loading engine allocates from the SNR measured at the default
+carrier, and the error-free rate at that loading, have not been measured:
+the testbench's loading run checks the engine's table against the model
+and prints neither figure. They would be measured by starting the engine
+on a snapshot taken at the default carrier over an ideal channel, swapping
+its table in at both ends, and counting the delivered bits and the wrong
+decisions over the following symbols.
 
 10.3 Size
 ---------

@@ -29,7 +29,7 @@ worst over all paths of the mode; every total negative slack is 0.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput (workload) | at least 3,700 Mb/s | 3,705.8 Mb/s | sign-off bench |
+| Throughput, delivered bits at the bring-up loading (workload) | at least 3,700 Mb/s | 3,705.8 Mb/s | sign-off bench |
 | Latency, first ADC word to last FEC word | at most 1,250 cycles | 1,145 cycles | sign-off bench |
 | Setup, func, SS / TT / FF | 0 ps | +15.8 / +250.8 / +343.2 ps | sign-off slack |
 | Hold, func, SS / TT / FF | 0 ps | +16.7 / +12.3 / +4.6 ps | sign-off slack |
@@ -50,6 +50,14 @@ worst over all paths of the mode; every total negative slack is 0.
 | Gate-level runs, synthesized and final netlists | all pass | 24 of 24 items | sign-off gatesim |
 | Cells (planned size) | 52,000, corrected to 62,000 | 62,246 | sign-off size |
 | Cells, synthesized (locked ceiling `cells` 104,000) | at most 156,000, buffers and ties aside | 60,248 | sign-off size |
+
+The throughput of run 019 counts every bit delivered to the FEC decoder
+between fec_last markers at the bring-up loading of 7 bits on every tone,
+right or wrong, so it is not an error-free rate. At the default carrier
+the tone SNR is about 18.1 dB (review item M2), too low for 7 bits per
+tone. The bits per symbol that the loading engine gives from the measured
+SNR, and the rate of error-free bits at that loading, have not been
+measured by any run (the bench's loading run prints neither).
 
 The `cells` setting of the locked limits (104,000) is a ceiling, set at
 twice the requirements' estimate on purpose, because synthesis settings
@@ -123,7 +131,10 @@ Open, by class:
 
 - Performance: the tone SNR of the KK front end without upsampling is about
   18 dB (review item M2), which no change inside the requirements' sample
-  rate removes.
+  rate removes. It stays a listed limit with no architecture change. The
+  throughput target is met in delivered bits at the bring-up loading, and
+  the error-free rate at the loading that the engine gives from the
+  measured SNR is not yet measured.
 - Flow: the ECO stage's retry of nets that its detailed router leaves
   broken (DRT-0206) has not run since it was written, because no ECO
   reroute was needed; it was built from the one failure seen.
