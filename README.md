@@ -31,6 +31,7 @@ worst over all paths of the mode; every total negative slack is 0.
 |---|---|---|---|
 | Throughput, delivered bits at the bring-up loading (workload) | at least 3,700 Mb/s | 3,705.8 Mb/s | sign-off bench |
 | Latency, first ADC word to last FEC word | at most 1,250 cycles | 1,145 cycles | sign-off bench |
+| Outline, `die_area_um2` (die 114.48 x 226.80 um), locked | at most 25,965 um2 | 25,964 um2 | sign-off placement |
 | Setup, func, SS / TT / FF | 0 ps | +15.8 / +250.8 / +343.2 ps | sign-off slack |
 | Hold, func, SS / TT / FF | 0 ps | +16.7 / +12.3 / +4.6 ps | sign-off slack |
 | Setup, shift, SS / TT / FF | 0 ps | +6,769 / +7,075 / +7,243 ps | sign-off slack |
