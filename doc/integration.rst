@@ -1,0 +1,483 @@
+==================================
+Morwong-DMTRX Integration Notes
+==================================
+
+``dmtrx`` is the receive DSP of one lane of a four-lane direct-detection
+access transceiver, hardened as one flat block on ASAP7. It takes 8-bit
+intensity samples from the AFE, rebuilds the optical field by the
+Kramers-Kronig method, demodulates 256 DMT tones and delivers the bits to
+the FEC decoder. It runs at 1.125 GHz on clk_dsp and holds 14 SRAM macros.
+The ports and registers are specified in the interface specification and
+the arithmetic in the functional specification. These notes give what the
+chip needs to place, clock, feed and route around the block.
+
+Every figure below names the run that gave it. The figures are those of
+the signed-off run 019 (sign-off command and the project's own checks on
+the same final database) unless a table says otherwise.
+
+1 Block
+=======
+
+1.1 Outline
+-----------
+
+The block is a rectangle about twice as tall as it is wide, with data on
+the long west edge and control on the north edge. Its outline and
+contents are given in the following table. Coordinates in these notes are
+in um from the south-west corner of the die.
+
+==============================  ==========================  =========
+Figure                          Value                       Run
+==============================  ==========================  =========
+die                             114.48 x 226.80 um          019
+die_area_um2                    25,964 (limit 25,965)       019
+core                            110.16 x 222.48 um          019
+margin, core to die             2.16 um on each side        019
+standard cells                  73,903 in 9,996 um2         019
+SRAM macros                     14, 4,058 um2               019
+signal routing layers           M2 to M7                    019
+supply mesh layers              M7 to M9                    019
+==============================  ==========================  =========
+
+The macros and their placement are given in the functional
+specification, section 9.2.
+
+1.2 Views
+---------
+
+The hand-off views are built by ``make handoff`` into ``build/handoff``,
+and the text views are also committed under ``views/``. They are listed in
+the following table.
+
+================  ==============================================
+View              Contents
+================  ==============================================
+GDS               the block's layout, macros as black boxes
+LEF abstract      outline, pins, obstructions
+Liberty           block timing model at the slow and fast corner
+netlist           final Verilog netlist
+SPEF              parasitics at the slow and fast corner
+SDC               one file for each mode, func and shift
+offset table      scheduled clock offsets (section 9)
+================  ==============================================
+
+2 Pins
+======
+
+The block has 143 input and 102 output pins. Every pin is a rectangle
+0.2 um deep into the die and 0.032 um wide on the die edge. Within each
+group the first pin is on the lower of the group's two layers and the
+layers then alternate pin by pin. Within a bus, bit 0 is southmost on the
+west edge and westmost on the north edge. The groups are listed in the
+following table in order along each edge, with the centres of their first
+and last pins measured on the final database of run 019 (y from the south
+edge on the west side, x from the west edge on the north side).
+
+======  ==============  ===================================================  =======  ========  ========  ========
+Edge    Group           Pins, in order                                       Layers   First um  Last um   Pitch um
+======  ==============  ===================================================  =======  ========  ========  ========
+west    ADC             adc_data[0] to [63], adc_valid                       M4, M6   14.652    63.804    0.768
+west    FEC             fec_data[0] to [31], fec_valid, fec_last             M4, M6   100.716   126.096   0.768
+west    OAM             oam_data[0] to [15], oam_valid, oam_last, oam_ready  M4, M6   180.636   194.460   0.768
+north   register port   reg_req, reg_write, reg_addr[0] to [15],             M5, M7   10.380    42.256    0.384
+                        reg_wdata[0] to [31], reg_ack, reg_rdata[0] to
+                        [31], reg_irq
+north   clocks          clk_reg, clk_oam, clk_dsp, clk_afe, scan_clk         M5, M7   52.620    61.836    2.304
+north   resets, scan    rst_dsp_n, rst_afe_n, rst_oam_n, rst_reg_n,          M5, M7   81.084    95.248    0.384
+                        scan_mode, scan_en, scan_in[0] to [15],
+                        scan_out[0] to [15]
+======  ==============  ===================================================  =======  ========  ========  ========
+
+The pitch is that of the pin plan. Pins are snapped to the routing tracks,
+so single steps differ from it by up to 0.05 um. The south and east
+edges carry no pins. VDD and VSS are pins on M9 (section 7).
+
+3 Clocks
+========
+
+3.1 Entry pins
+--------------
+
+Every clock enters at the north centre and passes a clock mux just inside
+the edge, which selects scan_clk when scan_mode is 1. The clocks are
+listed in the following table, with the centre of each pin on the north
+edge in run 019.
+
+=========  ========  =====  ============  ==========================================
+Clock      Pin x um  Layer  Frequency     Source and relation
+=========  ========  =====  ============  ==========================================
+clk_reg    52.620    M5     100 MHz       asynchronous to the other clocks
+clk_oam    54.928    M7     156.25 MHz    asynchronous to the other clocks
+clk_dsp    57.228    M5     1.125 GHz     chip PLL, main clock
+clk_afe    59.536    M7     140.625 MHz   clk_dsp divided by 8 outside the block,
+                                          rising edges aligned with clk_dsp
+scan_clk   61.836    M5     100 MHz       scan shift only
+=========  ========  =====  ============  ==========================================
+
+3.2 Insertion delay in functional mode
+--------------------------------------
+
+Insertion delay is the arrival of the clock edge at the register clock
+pins, measured from the block's clock pin midway between early and late
+arrival. The mean is taken over the registers of the clock with the macros
+left out, as the sign-off command measures it. The latest arrival and the
+skew are those of the project's clock check, which counts the macro clock
+pins as well. The port-register column gives the largest distance of a
+register on a port path from the mean, as the sign-off command measures
+it. The figures of run 019 are given in the following table, in ps.
+
+=========  ======  ======  ======  ======  ==============
+Clock      Corner  Mean    Latest  Skew    Port registers
+=========  ======  ======  ======  ======  ==============
+clk_dsp    SS      288.0   318.3   56.3    15.6
+clk_dsp    TT      219.9   --      --      13.3
+clk_dsp    FF      181.1   198.3   33.6    12.7
+clk_afe    SS      253.9   302.3   55.3    6.9
+clk_afe    TT      187.5   --      --      5.8
+clk_afe    FF      150.8   183.4   37.9    5.3
+clk_oam    SS      153.0   153.8   1.9     1.1
+clk_oam    TT      106.2   --      --      1.1
+clk_oam    FF      80.5    81.3    1.9     1.1
+clk_reg    SS      132.8   133.7   1.8     0.9
+clk_reg    TT      92.8    --      --      0.9
+clk_reg    FF      70.2    71.2    1.6     0.9
+=========  ======  ======  ======  ======  ==============
+
+The clock check runs at SS and FF only, so no latest arrival or skew is
+given at TT. The limits are 350 ps of insertion delay at SS on clk_dsp and
+clk_afe, as the AFE's word timing assumes, 80 ps of skew in every domain,
+and port registers within 5% of the period of the mean.
+
+3.3 Skew at the block pins
+--------------------------
+
+The block times the gearbox crossing from clk_afe to clk_dsp as a
+synchronous path, with both clocks starting at 0 on their pins. The chip
+tree must therefore deliver clk_afe and clk_dsp to the two pins with their
+rising edges aligned. Any skew between the two pins comes straight out of
+the setup or hold slack of that crossing inside the block. The skew that
+the crossing tolerates has not been measured, so the two pins must be
+balanced as one group.
+
+clk_oam and clk_reg are asynchronous to clk_dsp, and every path between
+them inside the block is bounded without regard to clock latency. Their
+arrival at the pins therefore matters only to the ports of their own
+interfaces (section 3.4).
+
+3.4 Port budgets and the mean arrival
+-------------------------------------
+
+The SDC counts the budget of every FEC, OAM, register port and scan port
+from the mean arrival of the port's clock at the block's registers, not
+from the clock pin. It takes as reference the register whose arrival is
+nearest that mean at every corner. An input budget of 3,200 ps on
+oam_ready thus lets the data reach the pin up to 3,200 ps after the clk_oam
+edge reaches the block's registers, which is the edge at the pin plus the
+mean of section 3.2 (153.0 ps at SS in run 019). Likewise the output
+budget of 360 ps on fec_data is the time that the chip may take from the
+pin to the setup of its capturing register, counted from the clk_dsp edge
+at the block's mean arrival (288.0 ps after the pin at SS in run 019).
+
+The chip tree should therefore take each block clock pin as a sink whose
+own insertion delay is the mean of section 3.2 at each corner. The skew
+that then remains between that point and the chip's registers on the
+interface is the chip's own, and it must fit inside the interface's budget.
+The registers of the block's port paths lie within the port-register
+column of section 3.2 from the mean.
+
+The ADC inputs are the exception. Their budget counts from the clk_afe
+edge at the block pin, as the AFE's word timing assumes. The block's own
+clk_afe insertion delay is absorbed inside, by hold buffers on the ADC
+inputs.
+
+3.5 Insertion delay in shift mode
+---------------------------------
+
+In shift mode scan_clk drives every tree through the clock muxes. The
+shift-mode budgets count from the mean arrival of scan_clk over all
+registers, which was 309.5 ps at SS, 234.9 ps at TT and 192.3 ps at FF in
+run 019, with the port registers up to 154.8 ps, 126.5 ps and 110.3 ps
+from that mean (limit 500 ps). The arrival through each tree is given in
+the following table, from the project's clock check of run 019, in ps.
+
+=================  =========  ===========  =========  ===========
+Tree on scan_clk   SS mean    SS latest    FF mean    FF latest
+=================  =========  ===========  =========  ===========
+clk_dsp            311.8      342.1        194.0      211.2
+clk_afe            261.8      310.3        153.2      185.9
+clk_oam            176.0      176.7        93.0       93.8
+clk_reg            155.6      156.5        82.7       83.6
+=================  =========  ===========  =========  ===========
+
+4 Port budgets
+==============
+
+4.1 Functional mode
+-------------------
+
+The budgets of the functional SDC are listed in the following table. The
+input budget is the part of the period that the chip takes before the pin,
+and the output budget the part that it takes after the pin. Every minimum
+is 0. Section 3.4 gives the point from which each is counted.
+
+===============  =========================================  ========  ============  =========  ==========
+Interface        Ports                                      Clock     Counted from  Input ps   Output ps
+===============  =========================================  ========  ============  =========  ==========
+ADC              adc_data, adc_valid                        clk_afe   pin           3,200      --
+FEC              fec_data, fec_valid, fec_last              clk_dsp   mean          --         360
+OAM              oam_ready in, oam_data, oam_valid,         clk_oam   mean          3,200      3,200
+                 oam_last out
+register port    reg_req, reg_write, reg_addr, reg_wdata    clk_reg   mean          5,500      5,500
+                 in, reg_ack, reg_rdata, reg_irq out
+scan 0 to 12     scan_in[0] to [12], scan_out[0] to [12]    clk_dsp   mean          177.8      177.8
+scan 13          scan_in[13], scan_out[13]                  clk_afe   mean          1,422.2    1,422.2
+scan 14          scan_in[14], scan_out[14]                  clk_oam   mean          1,280      1,280
+scan 15          scan_in[15], scan_out[15]                  clk_reg   mean          2,000      2,000
+===============  =========================================  ========  ============  =========  ==========
+
+The scan ports are held to a fifth of their chain's clock period in this
+mode. scan_mode and scan_en are held at 0. The reset inputs have no port
+budget (section 5). Every input is taken as driven by a
+BUFx4_ASAP7_75t_R and every output as loaded by 5 fF, in both modes. Every
+budget was met at SS, TT and FF in run 019.
+
+4.2 Shift mode
+--------------
+
+In shift mode scan_mode and scan_en are held at 1, and every data port is
+timed against scan_clk. The budgets are listed in the following table.
+
+==================================================  =========  ============  =========  ==========
+Ports                                               Clock      Counted from  Input ps   Output ps
+==================================================  =========  ============  =========  ==========
+scan_in, adc_data, adc_valid, oam_ready, reg_req,   scan_clk   mean          2,000      --
+reg_write, reg_addr, reg_wdata
+every output, scan_out included                     scan_clk   mean          --         2,000
+==================================================  =========  ============  =========  ==========
+
+Every budget was met at SS, TT and FF in run 019.
+
+5 Resets
+========
+
+Each clock domain has its own active-low reset input. A reset asserts
+asynchronously and is released through a two-flop synchronizer in every
+domain that it resets. All other registers are reset synchronously, so
+the clocks must run while a reset is asserted. The minimum assertion is
+30 ns on every reset input, which is three clk_reg periods, more than four
+clk_oam periods and 33 clk_dsp periods. The resets need no order among
+themselves and can be asserted alone or together. Each crossing is reset
+as a whole by the reset of either of its domains. What each reset does
+alone is summarized in the following table and specified in full in the
+interface specification, section 3.
+
+==========  ==========================  =========  ======================================================
+Reset       Synchronizers in            Minimum    Effect alone
+==========  ==========================  =========  ======================================================
+rst_dsp_n   all four domains            30 ns      every clk_dsp register and all three crossings are
+                                                   reset. On release the initialization sweep takes
+                                                   256 clk_dsp cycles before fec_valid can rise or a
+                                                   register access is served.
+rst_afe_n   clk_afe, clk_dsp            30 ns      the AFE capture and the gearbox crossing are reset,
+                                                   and the data path restarts when samples resume.
+rst_oam_n   clk_oam, clk_dsp            30 ns      the OAM link and its FIFO are reset. A message in
+                                                   flight is cut, LINK_ABORTED is set and the tables
+                                                   do not swap.
+rst_reg_n   clk_reg, clk_dsp            30 ns      the register port and its handshake are reset. A
+                                                   pending read is dropped and the registers are kept.
+==========  ==========================  =========  ======================================================
+
+ADC words are dropped until the clk_afe side of the gearbox crossing has
+left its reset, at the second clk_afe edge after the later of rst_afe_n
+and rst_dsp_n rises. A register request raised in the first cycle after a
+reset is served once both domains behind the port are out of reset and the
+initialization sweep is done.
+
+Inside the block, the path from each reset input to each synchronizer is
+bounded to one period of that synchronizer's clock (10 ns of scan_clk in
+shift mode), with no hold check, so the chip needs no timing relation
+between a reset and any clock. The resets were tested at 30 ns, alone and
+together, by the testbench runs resets and crossing_resets, and by the
+four-state reset simulation, all of which passed in run 019.
+
+6 Scan chains
+=============
+
+The block has 16 scan chains, each inside one functional clock domain. In
+shift mode scan_mode and scan_en are 1, every tree is clocked by scan_clk
+at 100 MHz, and chain n shifts from scan_in[n] to scan_out[n]. Each scan
+flop passes its inverted output along the chain, so scan_out[n] is
+scan_in[n] delayed by the chain's length in scan_clk cycles, and inverted
+where the table gives an inversion of 1. The 14 reset synchronizer flops
+are on no chain. Both ends of every chain lie at the north edge beside the
+scan ports. The chains of run 019, from the project's scan check on the
+final netlist, are listed in the following table.
+
+=========  =========  =======  ======  =========
+Chain      Clock      Ports    Flops   Inversion
+=========  =========  =======  ======  =========
+0          clk_dsp    0        747     1
+1          clk_dsp    1        747     1
+2          clk_dsp    2        747     1
+3          clk_dsp    3        747     1
+4          clk_dsp    4        747     1
+5          clk_dsp    5        747     1
+6          clk_dsp    6        748     0
+7          clk_dsp    7        747     1
+8          clk_dsp    8        747     1
+9          clk_dsp    9        747     1
+10         clk_dsp    10       747     1
+11         clk_dsp    11       747     1
+12         clk_dsp    12       748     0
+13         clk_afe    13       65      1
+14         clk_oam    14       36      0
+15         clk_reg    15       91      1
+=========  =========  =======  ======  =========
+
+The ports column gives the index n of scan_in[n] and scan_out[n]. The 16
+chains hold 9,905 flops. Every chain shifted correctly in run 019. The
+block is timed in two modes only, func and shift, so no capture mode has
+its own constraints.
+
+7 Supplies
+==========
+
+7.1 Grid and block pins
+-----------------------
+
+The block has one supply domain, VDD and VSS, at 0.7 V at the typical
+corner and 0.63 V at the slow corner. The grid runs from the M1 and M2
+cell rails through straps on M3, M5 and M6 to a mesh on M7, M8 and M9.
+Widths and pitches are given in the functional specification, section 9.4.
+The block pins are the M9 straps, listed in the following table from the
+abstract of run 019.
+
+======  =====  ======  ==========  ===========================  =================
+Net     Layer  Straps  Width um    x of the west edges um       y um
+======  =====  ======  ==========  ===========================  =================
+VDD     M9     21      1.6         5.46 to 109.46, every 5.2    2.151 to 224.649
+VSS     M9     21      1.6         2.86 to 106.86, every 5.2    2.151 to 224.649
+======  =====  ======  ==========  ===========================  =================
+
+7.2 Feed points
+---------------
+
+The grid is fed from a bump array on a 15 um grid centred on the die. A
+VDD bump stands where both grid indices are even and a VSS bump where both
+are odd, counted from the south-west grid point at (12.24, 8.40) um, which
+gives 32 VDD and 21 VSS bumps. Each bump lands a 12 um square pad on the M9
+straps of its net. The static drop of section 7.3 was computed with
+sources on every M9 strap that crosses a pad, at the pad centre and 4 um
+to either side (240 VDD and 147 VSS points). The chip's bumps above the
+block must follow this plan, or the drop must be computed again.
+
+7.3 Static IR drop
+------------------
+
+The block's share of the chip's static drop budget is 3% of the supply on
+each rail, 21 mV at 0.7 V, measured from ideal sources at the feed points.
+Drops in the bumps, the package and the chip above M9 add to it. The drop
+at the power of the workload run (section 7.4), with each SRAM at 2.5 mW,
+is given in the following table for run 019.
+
+=====  ==========  ======  =================================================
+Rail   Worst drop  Share   Worst point
+=====  ==========  ======  =================================================
+VDD    16.5 mV     2.36%   u_fft.u_fft_dl64 at (109.28, 10.704) um
+VSS    18.4 mV     2.63%   u_fft.u_fft_dl64 at (109.28, 9.936) um
+=====  ==========  ======  =================================================
+
+7.4 Power
+---------
+
+Power is taken at the typical corner over the testbench's workload run,
+with the final netlist and extracted parasitics. The SRAM macros have a
+typical Liberty view only and are counted at that view's power plus
+2.5 mW each. The figures of run 019 are given in the following table.
+
+==============================  ==========
+Group                           Power mW
+==============================  ==========
+SRAM macros (14)                106.6
+sequential cells                16.7
+combinational cells             15.1
+clock tree                      10.7
+total                           149.1
+of which leakage                1.9
+==============================  ==========
+
+8 Routing over the block
+========================
+
+The block uses M1 to M7 for its cells, signals and clocks, and M7 to M9
+for its supply mesh, so the chip may route no signal over the block on any
+layer. The whole outline is a keep-out for the chip's cells and wires.
+The LEF abstract of run 019 obstructs M1 to M9 from x 0 to 112.432 um and
+from y 0.211 to 226.80 um, and the strips that it leaves along the east
+and south edges belong to the keep-out all the same. The chip reaches
+the signal pins from outside the outline on the layers of section 2, and
+connects VDD and VSS to the M9 pins from above through the bumps of
+section 7.2.
+
+9 Offset table
+==============
+
+An offset clocks a macro clock pin one or more tree levels earlier than
+the registers around it, to serve named paths. The offset table lists each
+one as the macro clock pin, the number of levels and the paths that it
+serves. The table is handed over empty, with its header only, because no
+path of the run 019 layout needed an offset, and the project's clock check
+found no scheduled offset on the final database.
+
+10 Estimates
+============
+
+The following figures rest on estimates or on checks that covered part of
+the block, as the notes of the sign-off run 019 state:
+
+* The SRAM macros have a typical timing view only, which serves both the
+  slow and the fast corner with a 10% derate. The timing of every path
+  that touches a macro is therefore an estimate.
+* The macros' power is their typical Liberty power plus 2.5 mW each, so
+  the power of section 7.4 and the drop of section 7.3 are estimates.
+* DRC ran on 56 of the die's 276 windows (the default draw). Four further
+  draws of 56 windows each also passed on the same GDS, and how many
+  windows the five draws cover together was not computed. Markers in 18
+  rules that stock blocks break too are not judged (91,169 in run 019).
+* ASAP7 has no LVS deck. The metal and vias of the GDS were traced to the
+  cells' pins, and no device was extracted.
+* The macros are black boxes in the GDS, taken as their LEF pins by DRC
+  and LVS.
+* The comparison of the RTL with the final netlist rests on random cycles
+  for 3 of 31,437 compare points, and was made with scan_en and scan_mode
+  at 0.
+* One set of RC rules serves the slow and the fast corner, and glitch
+  power is left out.
+
+11 Known limits
+===============
+
+The following items are open:
+
+* Tone SNR (design review record, item M2). The KK front end without
+  upsampling gives a tone SNR of about 18.1 dB at the default carrier
+  (CSPR 12.3 dB) and at most 21.5 dB at CSPR 15.8 dB in the model's end to
+  end test (test_end_to_end_tone_snr), so the bring-up loading of 7 bits on
+  every tone can not be decoded even on an ideal channel. No change inside
+  the fixed sample rate removes it, and the architecture is kept. The
+  throughput of 3,705.8 Mb/s in run 019 counts the bits delivered at the
+  bring-up loading, right or wrong, and is not an error-free rate. The bits
+  per symbol that the loading engine gives from the measured SNR, and the
+  error-free rate at that loading, have not been measured.
+* Tone 0 (design review record, item M3). Tone 0 carries no recoverable phase, but
+  the bring-up loading gives it 7 bits. A loading run gives it the bits
+  that its measured SNR allows.
+* ECO retry. The ECO stage's retry of nets that the detailed router leaves
+  broken has not run since it was written, because no ECO reroute was
+  needed.
+* Mutants. Four mutants of the judged draw survive the testbench in run
+  019. Each is described in the top-level verification document, section
+  3.2, with why no reachable state shows it.
+* Scan clock in the testbench. No testbench run toggles scan_clk. Shift
+  through every chain is covered by the project's scan check on the final
+  netlist.
