@@ -38,7 +38,7 @@ $(FLOW)/6_stitch.odb: $(FLOW)/6_stitch.inputs
 # Clock tree
 # ----------------------------------------------------------------------------
 $(FLOW)/7_cts.inputs: $(FLOW)/6_stitch.odb FORCE
-	$(call refresh_inputs,$@,$(FLOW)/6_stitch.odb flow/cts.tcl flow/clocks.tcl flow/reports.tcl $(SETTINGS) $(SDC_FILES) signoff/offsets.tsv)
+	$(call refresh_inputs,$@,$(FLOW)/6_stitch.odb flow/cts.tcl flow/clocks.tcl flow/chains.tcl flow/reports.tcl $(SETTINGS) $(SDC_FILES) signoff/offsets.tsv)
 
 $(FLOW)/7_cts.odb: $(FLOW)/7_cts.inputs
 	$(call run_stage,7_cts,$(OPENROAD) flow/cts.tcl)

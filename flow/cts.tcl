@@ -407,6 +407,13 @@ estimate_parasitics -placement
 set placement_refresh {detailed_placement; estimate_parasitics -placement}
 set tree_delays [balance_trees clock_balance 45.0 $placement_refresh]
 set afe_delays [balance_afe clock_afe_delay $placement_refresh]
+
+# ----------------------------------------------------------------------------
+# Scan chains along the tree
+# ----------------------------------------------------------------------------
+source flow/chains.tcl
+detailed_placement
+estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Constraints after the tree
 # ----------------------------------------------------------------------------
@@ -456,6 +463,7 @@ puts $report "tap tree balance buffers: $tree_delays"
 puts $report "clk_afe delay buffers at the mux: $afe_delays"
 puts $report "buffers on the port nets moved to the muxes: $entry_buffers"
 puts $report "buffers halfway to far registers: [llength $far_buffers]"
+puts $report $chain_summary
 puts $report ""
 puts $report [format "%-56s %-40s %8s %6s" macro_pin leaf_buffer dist_um levels]
 foreach row $hung {
