@@ -81,7 +81,9 @@ the word starting at bit 0, in the order the tones are processed (section
 1.3 of the functional specification). A symbol's last word carries fec_last
 at 1. When a symbol's bits do not fill its last word, the unused high bits
 are 0. A symbol with no loaded bits sends no word. With every tone at 7 bits
-a symbol gives 56 words every 544 clk_dsp cycles, 3,705.9 Mb/s.
+a symbol gives 56 words every 544 clk_dsp cycles, 3,705.9 Mb/s delivered.
+That rate counts every decision, right or wrong, and is not a rate of
+error-free bits (functional specification, section 10.2).
 
 fec_valid and fec_last are 0 while rst_dsp_n is asserted, during the
 initialization sweep, during training, and after a restart until the first

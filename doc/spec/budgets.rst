@@ -34,14 +34,58 @@ That figure counts the bits delivered to the FEC decoder at the bring-up
 loading of 7 bits on every tone, whether their decisions are right or not.
 It is not a rate of error-free bits. The tone SNR of the KK front end at the
 default carrier is about 18.1 dB (design review record, item M2), too low
-to decode 7 bits per tone even on an ideal channel. The bits per symbol
-that the loading engine allocates from the SNR measured at the default
-carrier, and the error-free rate at that loading, have not been measured:
-the testbench's loading run checks the engine's table against the model
-and prints neither figure. They would be measured by starting the engine
-on a snapshot taken at the default carrier over an ideal channel, swapping
-its table in at both ends, and counting the delivered bits and the wrong
-decisions over the following symbols.
+to decode 7 bits per tone even on an ideal channel.
+
+The bits per symbol that the loading engine gives at the default carrier,
+and their errors, come from the model alone (``python3 -m
+model.loading_figure`` at commit 00f86fe, data seed 2201, about 70 s on one
+core). No testbench run on the RTL measures them. The model runs under the
+workload's conditions: the default carrier of 6,144 field units with
+CARRIER_LEVEL programmed to it, CARRIER_PHASE 0, an ideal channel, TAPS =
+33, and LMS_CONTROL and SNR_CONTROL at their reset values. The far end sends
+the bring-up loading until the swap. The engine reads the first snapshot
+(frame 16) with GAP_LOG2, BIT_TARGET and ENERGY_BUDGET at their reset
+values, and its table is swapped in at both ends at symbol 106, which is
+S = C + SWAP_LEAD + SWAP_MARGIN for the frame in which the engine ends.
+Errors are counted on the demapped bits of tones 1 to 255 against the
+points sent, over frames 0 to 105 at the bring-up loading and over 400
+symbols at each engine loading. The results are listed in the following
+table.
+
+=================================  ===========  ===========  =======  ====================
+Loading                            Bits/symbol  Rate (Mb/s)  CSPR     Bit error ratio
+=================================  ===========  ===========  =======  ====================
+bring-up, 7 bits on every tone     1,792        3,705.9      12.3 dB  8.3 x 10^-2
+engine, reset values               1,387        2,868.3      8.3 dB   8.3 x 10^-2
+engine, GAP_LOG2 0x780             393          812.7        8.2 dB   0 in 157,200 bits
+engine, ENERGY_BUDGET 0x260DFC14   734          1,517.9      16.6 dB  0 in 293,600 bits
+=================================  ===========  ===========  =======  ====================
+
+At the bring-up loading about 149 of the 1,785 bits a symbol on tones 1 to
+255 are wrong (307.7 Mb/s), and the 7 bits of tone 0 carry no data because
+the far end sends nothing on it. The engine's loading at the reset values
+is no better. The first snapshot reads a mean tone SNR of 21.6 dB at the
+bring-up power, where a one-tap fit on the same frames gives 17.9 dB,
+because the error is measured against decisions of which 45.7% are wrong.
+In addition, the reset value of ENERGY_BUDGET lets the far end raise its
+signal power until the CSPR falls to 8.3 dB, where the KK front end's SNR
+is lower still (section 5.13).
+
+The last two rows are the first settings without an error when GAP_LOG2 is
+raised in steps of 0x40, and when ENERGY_BUDGET is lowered by a factor of
+2^(1/4) a step, the other registers at their reset values. No error in n bits
+bounds the bit error ratio below 3/n at 95% confidence (1.9 x 10^-5 and
+1.0 x 10^-5). A larger gap keeps the signal power at the budget, whereas a
+smaller budget raises the CSPR and gives about twice as many bits. These
+two points depend on the data. With data seeds 2301, 2401 and 2501 they lay
+at 226 to 398 bits per symbol by the gap and at 683 to 739 by the budget,
+while the first two rows moved by at most 7 bits per symbol and 0.002 in
+the ratio.
+
+Review item M2 therefore stays open as a performance limit. At the default
+carrier the engine's loading at the reset values is not error-free, and
+the error-free rates found lie far below the 3,700 Mb/s of the throughput
+target.
 
 10.3 Size
 ---------

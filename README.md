@@ -4,8 +4,9 @@ Morwong-DMTRX is the receive DSP of one lane of a four-lane direct-detection
 access transceiver: a self-coherent DMT receiver with bit loading. It takes
 8-bit intensity samples from the AFE, rebuilds the optical field by the
 Kramers-Kronig method, transforms each 544-sample symbol with a 512-point FFT,
-equalizes and demaps 256 tones at 1 to 8 bits, and delivers up to 3.7 Gb/s to
-the FEC decoder. It measures the SNR of every tone, computes new bit and power
+equalizes and demaps 256 tones at 1 to 8 bits, and passes the decisions to
+the FEC decoder, at most 1,792 bits a symbol (3.7 Gb/s, right or wrong). It
+measures the SNR of every tone, computes new bit and power
 tables, sends them to the far transmitter over the OAM link and swaps them in
 at a symbol boundary. The block is one hardened level, `dmtrx`, on ASAP7 at
 1.125 GHz, with 14 SRAM macros, four clocks and two modes (`func`, `shift`).
@@ -55,10 +56,16 @@ worst over all paths of the mode; every total negative slack is 0.
 The throughput of run 019 counts every bit delivered to the FEC decoder
 between fec_last markers at the bring-up loading of 7 bits on every tone,
 right or wrong, so it is not an error-free rate. At the default carrier
-the tone SNR is about 18.1 dB (review item M2), too low for 7 bits per
-tone. The bits per symbol that the loading engine gives from the measured
-SNR, and the rate of error-free bits at that loading, have not been
-measured by any run (the bench's loading run prints neither).
+the tone SNR is about 18.1 dB (design review record, item M2), too low for
+7 bits per tone, and 8.3% of the bits on tones 1 to 255 are wrong (about
+149 a symbol), while the 7 bits of tone 0 carry no data. From the SNR it
+measures, the loading engine at its register reset values gives 1,387 bits
+per symbol (2,868.3 Mb/s), whose bit error ratio is also 8.3%. No error was
+counted in 293,600 bits at 734 bits per symbol (1,517.9 Mb/s), with
+ENERGY_BUDGET lowered to 0x260DFC14. These figures come from the model
+(`python3 -m model.loading_figure` at commit 00f86fe, 400 symbols a
+loading), not from the RTL bench, and review item M2 stays open as a
+performance limit (functional specification, section 10.2).
 
 The `cells` setting of the locked limits (104,000) is a ceiling, set at
 twice the requirements' estimate on purpose, because synthesis settings
