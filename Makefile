@@ -64,8 +64,10 @@ $(FLOW)/lib/unpacked:
 	done
 	@touch $@
 
+# Synthesis reads only the file lists of design.json, so its other entries
+# (the bench's tests, for one) do not start it again.
 $(FLOW)/1_synth.inputs: FORCE
-	$(call refresh_inputs,$@,$(DESIGN_JSON) $(RTL_FILES) $(RTL_HEADERS) flow/synth.tcl $(SETTINGS),$(RTL_FILES) $(RTL_INCLUDE))
+	$(call refresh_inputs,$@,$(RTL_FILES) $(RTL_HEADERS) flow/synth.tcl $(SETTINGS),$(RTL_FILES) $(RTL_INCLUDE))
 
 $(FLOW)/1_synth.v: $(FLOW)/1_synth.inputs $(FLOW)/lib/unpacked
 	$(call run_stage,1_synth,FLOW_RTL="$(RTL_FILES)" FLOW_INCLUDE="$(RTL_INCLUDE)" $(YOSYS) -l $(FLOW)/logs/1_synth.yosys.log -c flow/synth.tcl)

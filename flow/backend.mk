@@ -54,7 +54,7 @@ $(FLOW)/8_groute.odb: $(FLOW)/8_groute.inputs
 
 # Hold in shift mode, repaired on the global routes before the router
 $(FLOW)/8_shift_hold.inputs: $(FLOW)/8_groute.odb FORCE
-	$(call refresh_inputs,$@,$(FLOW)/8_groute.odb flow/shift_hold.tcl flow/reports.tcl $(SETTINGS) $(SDC_FILES))
+	$(call refresh_inputs,$@,$(FLOW)/8_groute.odb flow/shift_hold.tcl flow/shift_balance.tcl flow/clocks.tcl flow/reports.tcl $(SETTINGS) $(SDC_FILES))
 
 $(FLOW)/8_shift_hold.odb: $(FLOW)/8_shift_hold.inputs
 	$(call run_stage,8_shift_hold,$(OPENROAD) flow/shift_hold.tcl)
@@ -69,20 +69,12 @@ $(FLOW)/9_route.odb: $(FLOW)/9_route.inputs
 # ECO on the routed database
 # ----------------------------------------------------------------------------
 $(FLOW)/10_eco.inputs: $(FLOW)/9_route.odb FORCE
-	$(call refresh_inputs,$@,$(FLOW)/9_route.odb flow/eco.tcl flow/reports.tcl $(SETTINGS) $(SDC_FILES))
+	$(call refresh_inputs,$@,$(FLOW)/9_route.odb flow/eco.tcl flow/eco_func.sh flow/shift_balance.tcl flow/clocks.tcl flow/reports.tcl $(SETTINGS) $(SDC_FILES))
 
-# The router of the func session can stop on nets next to the new cells
-# that it was not asked to touch (DRT-0206). The session then runs once
-# more with those nets' wires taken off as well; its first log is kept.
-ECO_FUNC  := FLOW_ECO_MODE=func $(OPENROAD) flow/eco.tcl
-ECO_BROKE := grep '^Error: checkConnectivity break' $(FLOW)/logs/10_eco.log | awk '{print $$NF}' | sort -u | tr '\n' ' '
-ECO_RETRY := ( $(ECO_FUNC) || { nets=$$($(ECO_BROKE)); test -n "$$nets" || exit 1; \
-               cp $(FLOW)/logs/10_eco.log $(FLOW)/logs/10_eco_first.log; \
-               FLOW_ECO_REROUTE="$$nets" $(ECO_FUNC); } )
-
+# The func session is retried by flow/eco_func.sh on router stops.
 $(FLOW)/10_eco.odb: $(FLOW)/10_eco.inputs
 	$(call run_stage,10_eco_shift,FLOW_ECO_MODE=shift $(OPENROAD) flow/eco.tcl)
-	$(call run_stage,10_eco,$(ECO_RETRY))
+	$(call run_stage,10_eco,FLOW_BUILD=$(FLOW) flow/eco_func.sh $(OPENROAD))
 
 # ----------------------------------------------------------------------------
 # Finishing and GDS

@@ -71,6 +71,23 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# The trees come out of detailed routing a little apart again at scan_clk
+# (clk_reg and clk_oam earlier against clk_dsp than on the global routes),
+# so the shift session balances them once more on the extracted routes,
+# with scan_en released as at global routing, and reads the SDC again for
+# the port budgets. New nets carry no parasitics until routed.
+if {$mode eq "shift"} {
+  source flow/clocks.tcl
+  source flow/shift_balance.tcl
+  unset_case_analysis [get_ports scan_en]
+  balance_shift $build_dir/reports/eco_shift_clocks.txt "on the routed database, extracted" shift_delay_eco {}
+  shift_row $build_dir/reports/eco_shift_clocks.txt final
+  read_constraints constraints/dmtrx_shift.sdc
+  set_propagated_clock [all_clocks]
+  timing_table $build_dir/reports/eco_shift_balanced.txt "Routed timing in shift mode with the trees balanced again, ahead of the hold repair"
+}
+
 # The router's second pass moves hold slack again, so a margin is kept.
 repair_timing -hold -hold_margin 15 -max_buffer_percent 5 -verbose
 if {$mode eq "func"} {
@@ -117,13 +134,26 @@ foreach inst [$block getInsts] {
 # A first attempt whose router stopped on nets it had not been asked to
 # touch (DRT-0206 on the clock port nets beside new hold buffers) names
 # them here, so that they are routed again from their guides.
-if {[info exists ::env(FLOW_ECO_REROUTE)]} {
+# A pin without an access point (DRT-1231) is named as pin:INSTANCE/PIN.
+if {[info exists ::env(FLOW_ECO_REROUTE)] && [string trim $::env(FLOW_ECO_REROUTE)] ne ""} {
   foreach name $::env(FLOW_ECO_REROUTE) {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "ECO: no net $name to route again"
+    if {[regexp {^pin:(.*)/([^/]+)$} $name -> inst_name pin_name]} {
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        error "ECO: no instance $inst_name to route again"
+      }
+      set iterm [$inst findITerm $pin_name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "ECO: no net on $inst_name/$pin_name to route again"
+      }
+      set net [$iterm getNet]
+    } else {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "ECO: no net $name to route again"
+      }
     }
-    dict set touched $name $net
+    dict set touched [$net getName] $net
   }
   puts "ECO $mode: routed again after a first attempt: $::env(FLOW_ECO_REROUTE)"
 }
