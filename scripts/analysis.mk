@@ -1,0 +1,37 @@
+# ----------------------------------------------------------------------------
+# analysis.mk : worst paths and hold buffers of a routed database
+# ----------------------------------------------------------------------------
+# The database, its parasitics and logs default to the flow's own. No
+# target depends on them, so that an analysis never starts a flow stage.
+
+ANALYSIS_FLOW      ?= build/flow
+ANALYSIS_ODB       ?= $(ANALYSIS_FLOW)/11_final.odb
+ANALYSIS_SLOW_SPEF ?= $(ANALYSIS_FLOW)/views/dmtrx_slow.spef
+ANALYSIS_FAST_SPEF ?= $(ANALYSIS_FLOW)/views/dmtrx_fast.spef
+ANALYSIS_LOGS      ?= $(ANALYSIS_FLOW)/logs
+ANALYSIS_OUT       ?= build/analysis
+ANALYSIS_OPENROAD  := timeout 1800 openroad -no_init -no_splash -threads 4 -exit
+
+export ANALYSIS_ODB ANALYSIS_SLOW_SPEF ANALYSIS_FAST_SPEF ANALYSIS_LOGS ANALYSIS_OUT
+
+# Run one session into $(ANALYSIS_OUT)/NAME.log. Its report NAME.txt must
+# exist afterwards, because a crash can leave openroad with status 0.
+define analysis_session
+	@echo "== $(1)"
+	@mkdir -p $(ANALYSIS_OUT)
+	@rm -f $(ANALYSIS_OUT)/$(1).txt
+	@$(2) > $(ANALYSIS_OUT)/$(1).log 2>&1 || { tail -20 $(ANALYSIS_OUT)/$(1).log; echo "$(1) failed, see $(ANALYSIS_OUT)/$(1).log"; exit 1; }
+	@test -s $(ANALYSIS_OUT)/$(1).txt || { tail -20 $(ANALYSIS_OUT)/$(1).log; echo "$(1) wrote no report, see $(ANALYSIS_OUT)/$(1).log"; exit 1; }
+	@cat $(ANALYSIS_OUT)/$(1).txt
+endef
+
+.PHONY: worst-paths hold-buffers
+
+# setup at SS in func mode, hold at FF in func and shift mode
+worst-paths:
+	$(call analysis_session,worst_paths_func_slow,ANALYSIS_MODE=func ANALYSIS_CORNER=slow $(ANALYSIS_OPENROAD) scripts/worst_paths.tcl)
+	$(call analysis_session,worst_paths_func_fast,ANALYSIS_MODE=func ANALYSIS_CORNER=fast $(ANALYSIS_OPENROAD) scripts/worst_paths.tcl)
+	$(call analysis_session,worst_paths_shift_fast,ANALYSIS_MODE=shift ANALYSIS_CORNER=fast $(ANALYSIS_OPENROAD) scripts/worst_paths.tcl)
+
+hold-buffers:
+	$(call analysis_session,hold_buffers,$(ANALYSIS_OPENROAD) scripts/hold_buffers.tcl)
