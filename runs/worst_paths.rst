@@ -1,42 +1,185 @@
-================================
-Worst clk_dsp paths at placement
-================================
+=====================================
+Worst paths of the run 019 database
+=====================================
 
-The twenty worst clk_dsp endpoints of run 006 are listed below, at SS after
-detailed placement with ideal clocks, 5% derates and 27 ps of setup
-uncertainty. Depth counts the cells between the launching flop and the
-endpoint, buffers included. Every clock met, so these are the paths with
-the least margin for the clock tree and routing.
+The figures below are from the final routed database of run 019, the one
+that sign-off passed, timed with the parasitics that the flow extracted
+from it for its hand-off views (dmtrx_slow.spef at SS, dmtrx_fast.spef at
+FF). These two files are the same as the SS, TT and FF extraction of the
+sign-off command but for their date line, because ASAP7 has one set of
+extraction rules. The corners therefore differ only in their Liberty
+views.
 
-The loading engine's exponent table (u_loader.u_exp2 into exp2_mantissa)
-runs 17 cells deep, and its launching flop drives a placement buffer with
-27 loads (153 ps of slew). The window counter of u_tone.u_control takes 20
-cells from the symbol number. Both are candidates for a register split in
-the RTL.
+1 Method
+--------
 
-The endpoints are listed in the following table.
+``make worst-paths`` runs ``scripts/worst_paths.tcl`` once for setup at
+SS in functional mode and once each for hold at FF in functional and
+shift mode. Each session reads one corner's cell libraries and the
+macros' typical view, the database, the mode's SDC after
+``set ::clock_tree_built 1`` with scan_en held as the SDC holds it, and
+propagated clocks. The parasitics are read both before and after the SDC.
+The SDC measures the mean register arrival that the port delays count
+from as it is read. Read the other way round, the port paths came out
+about 7.4 ps apart from sign-off (oam_data[3] at +4.8 ps against
++12.2 ps in shift mode at FF).
 
-========  ===================================================  ===================================================  =====
-Slack ps  Endpoint                                             Start point                                          Depth
-========  ===================================================  ===================================================  =====
-0.4       u_loader.exp2_mantissa[11]$_DFF_P_/D                 u_loader.u_exp2.low_q[3]$_DFF_P_/QN                  17
-2.2       u_loader.exp2_mantissa[10]$_DFF_P_/D                 u_loader.u_exp2.low_q[3]$_DFF_P_/QN                  17
-11.6      u_tone.u_control.window_count_q[13]$_SDFFE_PP0P_/D   u_tone.fft_symbol_q[1]$_DFF_P_/QN                    20
-13.4      u_tone.u_control.window_count_q[6]$_SDFFE_PP0P_/D    u_tone.fft_symbol_q[1]$_DFF_P_/QN                    20
-13.5      u_tone.u_control.window_count_q[4]$_SDFFE_PP0P_/D    u_tone.fft_symbol_q[1]$_DFF_P_/QN                    20
-13.7      u_loader.exp2_mantissa[12]$_DFF_P_/D                 u_loader.u_exp2.low_q[3]$_DFF_P_/QN                  17
-16.8      u_loader.exp2_mantissa[9]$_DFF_P_/D                  u_loader.u_exp2.low_q[3]$_DFF_P_/QN                  17
-17.8      u_tone.u_control.window_count_q[7]$_SDFFE_PP0P_/D    u_tone.fft_symbol_q[1]$_DFF_P_/QN                    20
-32.1      u_tone.u_control.window_count_q[9]$_SDFFE_PP0P_/D    u_tone.fft_symbol_q[1]$_DFF_P_/QN                    20
-32.1      u_tone.u_control.window_count_q[11]$_SDFFE_PP0P_/D   u_tone.fft_symbol_q[1]$_DFF_P_/QN                    20
-32.3      u_tone.u_control.window_count_q[12]$_SDFFE_PP0P_/D   u_tone.fft_symbol_q[1]$_DFF_P_/QN                    20
-32.4      u_tone.u_control.window_count_q[15]$_SDFFE_PP0P_/D   u_tone.fft_symbol_q[1]$_DFF_P_/QN                    20
-32.7      u_tone.u_control.window_count_q[8]$_SDFFE_PP0P_/D    u_tone.fft_symbol_q[1]$_DFF_P_/QN                    20
-32.9      u_tone.u_control.window_count_q[2]$_SDFFE_PP0P_/D    u_tone.fft_symbol_q[1]$_DFF_P_/QN                    20
-32.9      u_tone.u_control.window_count_q[1]$_SDFFE_PP0P_/D    u_tone.fft_symbol_q[1]$_DFF_P_/QN                    20
-33.2      u_tone.u_control.window_count_q[14]$_SDFFE_PP0P_/D   u_tone.fft_symbol_q[1]$_DFF_P_/QN                    20
-33.5      u_loader.check_q[15]$_SDFFE_PP0P_/D                  u_tone.u_access.shadow_a_delay_q$_DFF_P_/QN          19
-33.5      u_tone.u_control.window_count_q[10]$_SDFFE_PP0P_/D   u_tone.fft_symbol_q[1]$_DFF_P_/QN                    20
-33.5      u_tone.u_control.window_count_q[3]$_SDFFE_PP0P_/D    u_tone.fft_symbol_q[1]$_DFF_P_/QN                    20
-34.3      u_tone.u_control.window_count_q[5]$_SDFFE_PP0P_/D    u_tone.fft_symbol_q[1]$_DFF_P_/QN                    20
-========  ===================================================  ===================================================  =====
+The kit's clock gate puts a condition on its falling CLK to GCLK arc that
+scan_en = 1 makes always true, and the timer then drops the rising arc.
+In shift mode the registers behind the 12 clock gates, 6,397 endpoints,
+would go untimed, and the worst hold slack read +10.06 ps instead of
++4.59 ps. The script reads a copy of the sequential libraries without
+that condition and stops if any clock gate passes no rising edge.
+
+For every path the script gives the following quantities. Depth is the
+number of cells between the launching register or port and the endpoint,
+buffers included. Skew is the capture clock arrival less the launch clock
+arrival, after the reconvergence credit of their shared clock path, so
+that a negative skew takes from setup and a positive one from hold. The
+class comes from the two ends (port, chain hop into SI, macro read or
+write, gearbox crossing, synchronizer, register crossing between clock
+trees) or else from the unit that holds them. The limit names what the
+path spends its time on: a slow launching flop, a carry chain or adder
+tree, a wire whose delay exceeds 20 ps, hold buffers, or the skew.
+
+2 Setup at SS, functional mode
+------------------------------
+
+The 20 worst setup endpoints are listed in the following table. Every
+one is a clk_dsp register path of 15 to 21 cells, and in 19 of them the
+capture clock arrives 24 to 44 ps before the launch clock.
+
+========  =====  =======  ==============  ==================================================================================  =============================================  ============================================
+Slack ps  Depth  Skew ps  Class           Limit                                                                               Start point                                    Endpoint
+========  =====  =======  ==============  ==================================================================================  =============================================  ============================================
+15.79     21     -27.9    loading engine  carry chain, 7 MAJ                                                                  u_tone.u_access.shadow_a_delay_q$_DFF_P_/QN    u_loader.check_q[15]$_SDFFE_PP0P_/D
+18.14     18     -34.7    equalizer       adder tree, 9 XOR and XNOR                                                          u_tone.u_equalizer.beat_first_i$_SDFF_PP0_/QN  u_tone.u_equalizer.merge_rows[157]$_DFF_P_/D
+18.80     17     -32.3    equalizer       adder tree, 9 XOR and XNOR                                                          u_tone.u_equalizer.beat_first_i$_SDFF_PP0_/QN  u_tone.u_equalizer.merge_rows[162]$_DFF_P_/D
+20.82     17     -38.1    LMS update      slow launch, 124 ps clock-to-output; carry chain, 4 AO21                            u_tone.u_lms.step_clamped_q[28]$_SDFF_PP0_/QN  u_tone.tap_data[45]$_DFFE_PP_/D
+21.25     17     -38.5    LMS update      slow launch, 124 ps clock-to-output; carry chain, 5 AO21                            u_tone.u_lms.step_clamped_q[28]$_SDFF_PP0_/QN  u_tone.tap_data[34]$_DFFE_PP_/D
+21.66     17     -37.8    LMS update      slow launch, 124 ps clock-to-output; carry chain, 7 AO21                            u_tone.u_lms.step_clamped_q[28]$_SDFF_PP0_/QN  u_tone.tap_data[53]$_DFFE_PP_/D
+21.84     19     -33.0    equalizer       adder tree, 9 XOR and XNOR                                                          u_tone.u_equalizer.beat_first_i$_SDFF_PP0_/QN  u_tone.u_equalizer.merge_rows[151]$_DFF_P_/D
+22.20     19     -34.1    FFT rotator     carry chain, 4 MAJ                                                                  u_fft.u_rotate_w8.sum_low_carry_q$_DFF_P_/QN   u_fft.stage9_re[4]$_DFF_P_/D
+22.33     17     -44.2    LMS update      slow launch, 124 ps clock-to-output; carry chain, 5 AO21                            u_tone.u_lms.step_clamped_q[28]$_SDFF_PP0_/QN  u_tone.tap_data[40]$_DFFE_PP_/D
+22.60     17     -32.1    equalizer       adder tree, 8 XOR and XNOR                                                          u_tone.u_equalizer.beat_first_i$_SDFF_PP0_/QN  u_tone.u_equalizer.merge_rows[164]$_DFF_P_/D
+22.78     17     -39.4    LMS update      slow launch, 124 ps clock-to-output; carry chain, 5 AO21                            u_tone.u_lms.step_clamped_q[28]$_SDFF_PP0_/QN  u_tone.tap_data[38]$_DFFE_PP_/D
+24.14     17     -41.2    LMS update      slow launch, 124 ps clock-to-output; carry chain, 5 AO21                            u_tone.u_lms.step_clamped_q[28]$_SDFF_PP0_/QN  u_tone.tap_data[36]$_DFFE_PP_/D
+25.68     19     -13.2    loading engine  carry chain, 5 OA211                                                                incr_rdata[1]$_DFF_P_/QN                       u_loader.over2_q$_DFF_P_/D
+26.44     18     -27.9    FFT butterfly   logic depth, 18 cells                                                               u_fft.u_stage2.select_second$_SDFFE_PP0P_/QN   u_fft.u_stage2.first_of_pair[15]$_DFF_P_/D
+26.60     19     -34.4    FFT rotator     carry chain, 4 MAJ                                                                  u_fft.u_rotate_w8.sum_low_carry_q$_DFF_P_/QN   u_fft.stage9_re[8]$_DFF_P_/D
+28.00     15     -27.2    FFT butterfly   carry chain, 4 AO21                                                                 u_fft.u_stage2.select_second$_SDFFE_PP0P_/QN   u_fft.u_stage2.first_of_pair[31]$_DFF_P_/D
+28.17     19     -24.5    FFT butterfly   long wire, 26 um (38 ps)                                                            u_fft.u_stage6.rotate$_SDFFE_PP1P_/QN          u_fft.rotate3_re[13]$_DFF_P_/D
+28.25     18     -29.4    equalizer       adder tree, 8 XOR and XNOR                                                          u_tone.u_equalizer.beat_first_i$_SDFF_PP0_/QN  u_tone.u_equalizer.merge_rows[147]$_DFF_P_/D
+28.46     15     -42.3    LMS update      slow launch, 124 ps clock-to-output; carry chain, 4 AO21; long wire, 24 um (22 ps)  u_tone.u_lms.step_clamped_q[28]$_SDFF_PP0_/QN  u_tone.tap_data[63]$_DFFE_PP_/D
+28.82     16     -37.2    LMS update      slow launch, 124 ps clock-to-output; carry chain, 5 AO21; long wire, 24 um (25 ps)  u_tone.u_lms.step_clamped_q[28]$_SDFF_PP0_/QN  u_tone.tap_data[58]$_DFFE_PP_/D
+========  =====  =======  ==============  ==================================================================================  =============================================  ============================================
+
+Thirteen of the twenty start at one of two control flops, the
+equalizer's beat_first_i and the LMS update's step_clamped_q[28]. They
+hang on taps 5 and 7 at 320 and 323 ps and feed registers of taps 4 and 6
+at 259 to 280 ps. beat_first_i reaches its adder row through three
+placement buffers, one of them with 19 loads, and step_clamped_q[28]
+takes 124 ps to drive its own 13 fF, where a lightly loaded flop takes
+about 70 ps. The loading engine path at the head of the list also runs
+from a late tap (7) into an early tree, that of the loading engine's
+clock gate at 269 ps. It stood 17th at placement in run 006
+(+33.5 ps), and the exp2 table and the tone control's window counter that
+led that list have left it.
+
+3 Hold at FF, functional and shift mode
+---------------------------------------
+
+The 20 worst hold endpoints at FF are the same in both modes, with the
+same slacks, as the following table shows. Shift mode clocks every tree
+from scan_clk through its port buffer, which moves both clock arrivals by
+12 to 14 ps and leaves the skew as it is. Chain hops appear in functional
+mode too, because the hold check at SI does not depend on SE.
+
+=======  ========  =====  =======  ==============  ======================  ======================================  ======================================  ===========================================  ========================================
+Func ps  Shift ps  Depth  Skew ps  Class           Data path               Launch leaf                             Capture leaf                            Start point                                  Endpoint
+=======  ========  =====  =======  ==============  ======================  ======================================  ======================================  ===========================================  ========================================
+4.59     4.59      1      33.2     chain hop       1 hold buffer, 17 ps    clkbuf_leaf_33_clock_tap_2_out_regs     clkbuf_leaf_18_u_fft.u_stage6.line_clk  u_fft.stage6_im[0]$_DFF_P_/QN                u_fft.u_stage6.line[0][45]$_DFF_P_/SI
+4.74     4.74      2      34.7     chain hop       2 hold buffers, 26 ps   clkbuf_leaf_50_clock_tap_3_out_regs     clkbuf_leaf_1_u_fft.u_stage6.line_clk   u_fft.u_rotate3.re_carry_q[15]$_DFF_P_/QN    u_fft.u_stage6.line[0][57]$_DFF_P_/SI
+4.95     4.95      2      33.3     FFT delay line  short data path, 51 ps  clkbuf_leaf_33_clock_tap_2_out_regs     clkbuf_leaf_18_u_fft.u_stage6.line_clk  u_fft.stage6_im[1]$_DFF_P_/QN                u_fft.u_stage6.line[0][15]$_DFF_P_/D
+5.45     5.45      2      33.0     FFT delay line  short data path, 51 ps  clkbuf_leaf_46_clock_tap_3_out_regs     clkbuf_leaf_12_u_fft.u_stage6.line_clk  u_fft.stage6_im[11]$_DFF_P_/QN               u_fft.u_stage6.line[0][25]$_DFF_P_/D
+5.56     5.56      1      31.0     chain hop       1 hold buffer, 17 ps    clkbuf_leaf_36_clock_tap_2_out_regs     clkbuf_leaf_18_u_fft.u_stage6.line_clk  u_fft.u_rotate2.im_carry_high[9]$_DFF_P_/QN  u_fft.u_stage6.line[0][72]$_DFF_P_/SI
+5.89     5.89      1      33.2     chain hop       1 hold buffer, 17 ps    clkbuf_leaf_46_clock_tap_3_out_regs     clkbuf_leaf_10_u_fft.u_stage6.line_clk  u_fft.stage6_im[11]$_DFF_P_/QN               u_fft.u_stage6.line[1][82]$_DFF_P_/SI
+6.01     6.01      2      32.7     FFT delay line  short data path, 52 ps  clkbuf_leaf_33_clock_tap_2_out_regs     clkbuf_leaf_18_u_fft.u_stage6.line_clk  u_fft.stage6_im[2]$_DFF_P_/QN                u_fft.u_stage6.line[0][16]$_DFF_P_/D
+6.46     6.46      1      33.5     chain hop       1 hold buffer, 17 ps    clkbuf_leaf_33_clock_tap_2_out_regs     clkbuf_leaf_18_u_fft.u_stage6.line_clk  u_fft.u_stage6.rotate$_SDFFE_PP1P_/QN        u_fft.u_stage6.line[0][17]$_DFF_P_/SI
+6.53     6.53      1      31.6     chain hop       1 hold buffer, 17 ps    clkbuf_leaf_37_clock_tap_2_out_regs     clkbuf_leaf_2_u_fft.u_stage6.line_clk   u_fft.u_rotate2.im_carry_high[6]$_DFF_P_/QN  u_fft.u_stage6.delayed_im[2]$_DFF_P_/SI
+6.58     6.58      2      32.8     FFT delay line  short data path, 52 ps  clkbuf_leaf_33_clock_tap_2_out_regs     clkbuf_leaf_19_u_fft.u_stage6.line_clk  u_fft.stage6_im[0]$_DFF_P_/QN                u_fft.u_stage6.line[0][14]$_DFF_P_/D
+6.78     6.78      1      32.5     chain hop       1 hold buffer, 18 ps    clkbuf_leaf_46_clock_tap_3_out_regs     clkbuf_leaf_13_u_fft.u_stage6.line_clk  u_fft.stage6_re[12]$_DFF_P_/QN               u_fft.u_stage6.line[0][93]$_DFF_P_/SI
+7.11     7.11      1      35.5     chain hop       1 hold buffer, 20 ps    clkbuf_leaf_57_u_fft.u_stage4.line_clk  clkbuf_leaf_45_clock_tap_0_out          u_fft.u_stage4.line[1][241]$_DFF_P_/QN       u_fft.u_stage2.memory_word[3]$_DFF_P_/SI
+7.36     7.36      1      32.9     chain hop       1 hold buffer, 18 ps    clkbuf_leaf_46_clock_tap_3_out_regs     clkbuf_leaf_11_u_fft.u_stage6.line_clk  u_fft.stage6_im[9]$_DFF_P_/QN                u_fft.u_stage6.line[1][27]$_DFF_P_/SI
+7.70     7.70      0      28.6     chain hop       short data path, 48 ps  clkbuf_leaf_9_u_fft.u_stage6.line_clk   clkbuf_leaf_35_clock_tap_5_out          u_fft.u_stage6.line[0][67]$_DFF_P_/QN        u_tone.error_low_read$_SDFF_PP0_/SI
+7.77     7.77      1      31.7     chain hop       1 hold buffer, 18 ps    clkbuf_leaf_37_clock_tap_2_out_regs     clkbuf_leaf_18_u_fft.u_stage6.line_clk  u_fft.u_rotate2.im_carry_high[5]$_DFF_P_/QN  u_fft.u_stage6.line[1][44]$_DFF_P_/SI
+8.07     8.07      1      30.7     chain hop       1 hold buffer, 17 ps    clkbuf_leaf_41_clock_tap_2_out_regs     clkbuf_leaf_18_u_fft.u_stage6.line_clk  u_fft.u_rotate2.im_sum_high[11]$_DFF_P_/QN   u_fft.u_stage6.delayed_im[3]$_DFF_P_/SI
+8.08     8.08      2      32.2     FFT delay line  short data path, 53 ps  clkbuf_leaf_46_clock_tap_3_out_regs     clkbuf_leaf_13_u_fft.u_stage6.line_clk  u_fft.stage6_im[9]$_DFF_P_/QN                u_fft.u_stage6.line[0][23]$_DFF_P_/D
+8.15     8.15      1      32.3     chain hop       1 hold buffer, 19 ps    clkbuf_leaf_46_clock_tap_3_out_regs     clkbuf_leaf_13_u_fft.u_stage6.line_clk  u_fft.stage6_im[10]$_DFF_P_/QN               u_fft.u_stage6.delayed_re[9]$_DFF_P_/SI
+8.58     8.58      1      33.0     chain hop       1 hold buffer, 18 ps    clkbuf_leaf_46_clock_tap_3_out_regs     clkbuf_leaf_11_u_fft.u_stage6.line_clk  u_fft.stage6_re[9]$_DFF_P_/QN                u_fft.u_stage6.line[0][83]$_DFF_P_/SI
+8.81     8.81      2      34.9     FFT delay line  short data path, 57 ps  clkbuf_leaf_48_clock_tap_3_out_regs     clkbuf_leaf_18_u_fft.u_stage6.line_clk  u_fft.stage6_im[3]$_DFF_P_/QN                u_fft.u_stage6.line[0][17]$_DFF_P_/D
+=======  ========  =====  =======  ==============  ======================  ======================================  ======================================  ===========================================  ========================================
+
+Eighteen of these endpoints are registers of FFT stage 6
+(u_fft.u_stage6) behind its line clock gate, and one more starts there.
+That tree runs through the gate and the two balance buffers that the
+global-route stage gave it, and captures at about 200 ps at FF. The
+stage-6 butterfly registers and rotator carries that feed it hang on the register
+trees of taps 2 and 3 at about 156 ps. The 29 to 36 ps of skew is met by
+the clock-to-output and at most two hold buffers, 48 to 57 ps of data
+path in all.
+
+4 Comparison with sign-off
+--------------------------
+
+The worst slacks are compared with the sign-off run of the same database
+in the following table. Sign-off's figures are those of its summary and
+of its timing reports for the same mode and corner, which print 0.1 ps.
+
+========================  ==========  ==========  ==========
+Check                     Analysis    Sign-off    Difference
+========================  ==========  ==========  ==========
+setup, functional, SS     +15.79 ps   +15.79 ps   0.00 ps
+hold, functional, FF      +4.59 ps    +4.59 ps    0.00 ps
+hold, shift, FF           +4.59 ps    +4.59 ps    0.00 ps
+========================  ==========  ==========  ==========
+
+The five worst clk_dsp endpoints of the setup report at SS and the five
+worst hold endpoints of both hold reports at FF are the first five of the
+tables above, in the same order and with the same slacks. TT, setup at
+FF and hold at SS were not run.
+
+The script was run on a copy of the run 019 database, views and logs in
+build/analysis/run019, with::
+
+   make -f Makefile -f scripts/analysis.mk worst-paths \
+     ANALYSIS_ODB=build/analysis/run019/11_final.odb \
+     ANALYSIS_SLOW_SPEF=build/analysis/run019/dmtrx_slow.spef \
+     ANALYSIS_FAST_SPEF=build/analysis/run019/dmtrx_fast.spef \
+     ANALYSIS_OUT=build/analysis/run019
+
+With the libraries' condition left in (a copy of the script without the
+mended views), the shift session stopped as it should::
+
+   Error: worst_paths_stock.tcl, 89 worst paths: no rising clock edge at 12
+   clock gates, first u_fft.u_stage1.u_pair_gate.u_icg/GCLK
+
+5 Next steps
+------------
+
+Both margins are set by the spread between clk_dsp trees rather than by
+logic. At SS the setup paths would gain the 24 to 44 ps that their
+capture clocks lose if the late launching flops were moved to an earlier
+leaf, or if taps 4 and 6 and the loading engine's gate were brought up to
+taps 5 and 7. A copy of beat_first_i and of step_clamped_q[28] for each
+adder row would also take back part of their load delay. At FF a balance
+in finer steps than one BUFx12 would let taps 2 and 3 catch up with the
+stage-6 line tree and lift the worst hold endpoints by as much as the
+skew they carry. The cheaper step is in the ECO stage, which repairs hold
+only when some endpoint fails, so that 284 endpoints in functional mode
+and 321 in shift mode stay under its own 15 ps margin at FF. Running the
+repair whenever the worst hold slack is under that margin would cost
+about one BUFx2 for each, and setup on those endpoints must then be
+checked again. Note that the shift ECO session times with the kit's
+clock gate views and reads +10.1 ps, so it does not see the stage-6
+endpoints at all.
