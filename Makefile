@@ -155,6 +155,7 @@ signoff/dmtrx_power.toml: $(FLOW)/reports/power_sources.toml
 	  echo "# ----------------------------------------------------------------------------"; \
 	  echo "[power]"; cat $<; } > $@
 include scripts/checks.mk
+include scripts/analysis.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off
