@@ -121,9 +121,9 @@
       "+test=snapshot_start",
       "+test=tap_write",
       "+test=registers",
-      "+test=realign",
       "+test=training",
-      "+test=loading"
+      "+test=loading",
+      "+test=update_limits"
     ]
   },
   "spec": "doc/specification.rst",

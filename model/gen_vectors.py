@@ -846,6 +846,76 @@ def loading_set():
     return vector_set
 
 
+LIMITS_SYMBOLS = 11
+LIMITS_FRAMES = 10
+LIMITS_MU_SHIFT = 17
+LIMITS_BOUND = 0x7FF0_0000
+LIMITS_FIRST_TONE = 7
+LIMITS_TONE_STEP = 15
+
+
+def limits_set():
+    """LMS with MU_SHIFT 17 at the bring-up loading, and 16 tones with an
+    update limit of a single bit, U = 2^i for i = 0 to 15 (2^-18 to 2^-3).
+    A step of either sign that lies inside its limit carries from the
+    limit's one bit through every higher bit of the limit compares, so the
+    16 tones take that carry from each bit of the limit field. The stream
+    stops after symbol 10, which brings frame 9 out of the FFT, and the taps
+    of the 16 tones are compared. The engine then runs on the snapshot,
+    which no window end has changed since reset. The bench plays this set
+    with the functional clocks and with every domain on scan_clk."""
+    rng = np.random.default_rng(2119)
+    lms_control = 0x100 | LIMITS_MU_SHIFT
+    vector_set = VectorSet("limits")
+    common_params(vector_set, LIMITS_SYMBOLS, lms_control)
+    p = vector_set.params
+    p[P_COMPARE_FRAMES] = LIMITS_FRAMES
+    samples = stream(bring_up_points(rng, LIMITS_SYMBOLS), rng)
+    limited = [LIMITS_FIRST_TONE + LIMITS_TONE_STEP * i for i in range(16)]
+    receiver = configured_receiver(lms_control)
+    for i, k in enumerate(limited):
+        receiver.tone.limits[k] = LIMITS_BOUND | (1 << i)
+
+    # The steps of the limited tones are recorded around the model's update.
+    # Their tap bound sets their LIMITS words apart from the default.
+    steps = {k: [] for k in limited}
+    tone_of_limits = {LIMITS_BOUND | (1 << i): k for i, k in enumerate(limited)}
+    update = tone.lms_step
+
+    def recorded(tap, product, mu_shift, limits):
+        if limits in tone_of_limits:
+            steps[tone_of_limits[limits]].append((product << 16) >> mu_shift)
+        return update(tap, product, mu_shift, limits)
+
+    end = LEAD + (LIMITS_FRAMES + 1) * front_end.SYMBOL_LENGTH
+    tone.lms_step = recorded
+    try:
+        output = receiver.receive(samples[:end], SAMPLE_OFFSET, frames=LIMITS_FRAMES)
+    finally:
+        tone.lms_step = update
+    assert dmtrx.last_flags_valid(output)
+    for i, k in enumerate(limited):
+        limit = tone.update_limit(LIMITS_BOUND | (1 << i))
+        assert any(0 <= s < limit for s in steps[k]), f"tone {k}: no step from 0 up to its limit"
+        assert any(-limit < s < 0 for s in steps[k]), f"tone {k}: no negative step inside its limit"
+    vector_set.set_stream(samples)
+    vector_set.set_frames(dmtrx.words_of_frames(output))
+
+    processor = receiver.tone
+    taps = []
+    for k in limited:
+        value = processor.read(tone.WINDOW_TAP, k)
+        taps.extend((value >> shift) & 0xFFFF for shift in (0, 16, 32, 48))
+    entries, _, cycles = dmtrx.engine_table([0] * transmitter.TONES)
+    p[P_RUN] = len(limited)
+    p[P_RUN + 1] = vector_set.add_table(limited)
+    p[P_RUN + 2] = vector_set.add_table([v for i in range(16) for v in ((1 << i), LIMITS_BOUND >> 16)])
+    p[P_RUN + 3] = vector_set.add_table(taps)
+    p[P_RUN + 4] = vector_set.add_table(entries)
+    p[P_RUN + 5] = cycles
+    return vector_set
+
+
 SETS = {
     "workload": workload_set,
     "ideal": ideal_set,
@@ -856,6 +926,7 @@ SETS = {
     "tap": tap_set,
     "training": training_set,
     "loading": loading_set,
+    "limits": limits_set,
 }
 
 

@@ -112,18 +112,27 @@ module dmtrx_tb;
   logic   clk_afe = 1'b0;
   logic   clk_oam = 1'b0;
   logic   clk_reg = 1'b0;
-  logic   scan_clk = 1'b0;
+  logic   scan_clk;
   longint cycle = 0;
   int     afe_phase = 7;
+
+  // Capture clocking: scan_mode at 1, every domain on scan_clk
+  bit     capture = 1'b0;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 0.8889;
     end
+    // scan_clk runs at the 100 MHz of the interface specification, and the
+    // bench's own clocks follow it
+    capture = $test$plusargs("test=capture_clocking");
+    if (capture) period_ns = 10.0;
   end
 
   // clk_afe is generated in the same process as clk_dsp, so that both rise
-  // in one evaluation and the gearbox crossing samples without a race.
+  // in one evaluation and the gearbox crossing samples without a race. In
+  // capture every domain runs on scan_clk, so the bench's clk_oam and
+  // clk_reg then follow clk_dsp, which drives scan_clk.
   initial begin : dsp_and_afe_clocks
     longint edges;
     edges = 0;
@@ -132,6 +141,10 @@ module dmtrx_tb;
       #(real'(edges) * period_ns + 0.5 - $realtime);
       afe_phase = (afe_phase + 1) % 8;
       clk_dsp = 1'b1;
+      if (capture) begin
+        clk_oam = 1'b1;
+        clk_reg = 1'b1;
+      end
       if (afe_phase == 0) begin
         clk_afe = 1'b1;
       end
@@ -142,13 +155,18 @@ module dmtrx_tb;
       edges++;
       #(period_ns / 2.0);
       clk_dsp = 1'b0;
+      if (capture) begin
+        clk_oam = 1'b0;
+        clk_reg = 1'b0;
+      end
     end
   end
 
   initial begin : oam_clock
     longint edges;
     edges = 0;
-    forever begin
+    #0.001;
+    if (!capture) forever begin
       #(real'(edges) * 6.4 + 1.7 - $realtime);
       clk_oam = 1'b1;
       edges++;
@@ -160,7 +178,8 @@ module dmtrx_tb;
   initial begin : reg_clock
     longint edges;
     edges = 0;
-    forever begin
+    #0.001;
+    if (!capture) forever begin
       #(real'(edges) * 10.0 + 3.3 - $realtime);
       clk_reg = 1'b1;
       edges++;
@@ -168,6 +187,20 @@ module dmtrx_tb;
       clk_reg = 1'b0;
     end
   end
+
+  // Functional clock pins are held high in capture. A mux that lets its
+  // functional clock through, alone or ORed with scan_clk, then leaves its
+  // domain with no edge at all.
+  logic clk_dsp_pin;
+  logic clk_afe_pin;
+  logic clk_oam_pin;
+  logic clk_reg_pin;
+
+  assign clk_dsp_pin = capture ? 1'b1 : clk_dsp;
+  assign clk_afe_pin = capture ? 1'b1 : clk_afe;
+  assign clk_oam_pin = capture ? 1'b1 : clk_oam;
+  assign clk_reg_pin = capture ? 1'b1 : clk_reg;
+  assign scan_clk    = capture ? clk_dsp : 1'b0;
 
   // ==========================================================================
   // Design
@@ -178,6 +211,7 @@ module dmtrx_tb;
   logic        rst_reg_n = 1'b0;
   logic [63:0] adc_data = '0;
   logic        adc_valid = 1'b0;
+  logic        adc_valid_pin;
   logic [31:0] fec_data;
   logic        fec_valid;
   logic        fec_last;
@@ -192,23 +226,25 @@ module dmtrx_tb;
   logic        reg_ack;
   logic [31:0] reg_rdata;
   logic        reg_irq;
-  logic        scan_mode = 1'b0;
+  logic        scan_mode;
   logic        scan_en = 1'b0;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
 
+  assign scan_mode = capture;
+
   dmtrx dut (
-    .clk_dsp   (clk_dsp),
-    .clk_afe   (clk_afe),
-    .clk_oam   (clk_oam),
-    .clk_reg   (clk_reg),
+    .clk_dsp   (clk_dsp_pin),
+    .clk_afe   (clk_afe_pin),
+    .clk_oam   (clk_oam_pin),
+    .clk_reg   (clk_reg_pin),
     .scan_clk  (scan_clk),
     .rst_dsp_n (rst_dsp_n),
     .rst_afe_n (rst_afe_n),
     .rst_oam_n (rst_oam_n),
     .rst_reg_n (rst_reg_n),
     .adc_data  (adc_data),
-    .adc_valid (adc_valid),
+    .adc_valid (adc_valid_pin),
     .fec_data  (fec_data),
     .fec_valid (fec_valid),
     .fec_last  (fec_last),
@@ -598,6 +634,16 @@ module dmtrx_tb;
       drive_adc_word();
     end
   end
+
+  // The AFE register takes a word on every scan_clk edge in capture, so
+  // adc_valid is shown there only for the edge at which clk_afe would rise.
+  logic adc_valid_capture = 1'b0;
+
+  always @(negedge clk_dsp) begin
+    adc_valid_capture <= adc_valid && afe_phase == 7;
+  end
+
+  assign adc_valid_pin = capture ? adc_valid_capture : adc_valid;
 
   // The word driven now is sampled on the clk_afe edge five cycles later
   task automatic drive_adc_word();
@@ -1263,59 +1309,6 @@ module dmtrx_tb;
     finish_run();
   endtask
 
-  // ==========================================================================
-  // Run: realign
-  // ==========================================================================
-  task automatic run_realign();
-    logic [31:0] data;
-    longint issued;
-    longint acknowledged;
-    longint released;
-    longint offset;
-
-    load_set("ideal");
-    compare_limit = set_symbols;
-    start_up();
-    configure();
-    fec_compare = 1'b1;
-    align(0, -1, 0);
-    wait_frames(3, 6 * SYMBOL_SAMPLES, "aligned start");
-    reg_expect(STATUS, 32'h0000_0002, 32'h0000_0002, "ALIGNED after the start");
-
-    // Offset write in mid-traffic: count 0 comes 'offset' samples after the
-    // restart, and the FFT must start its frame there.
-    offset = longint'(params[P_RUN]);
-    wait_cycles(200);
-    issued = cycle;
-    reg_write32(SAMPLE_OFFSET, 32'(offset));
-    acknowledged = cycle;
-    reg_expect(STATUS, 32'h0, 32'h0000_0002, "ALIGNED right after the offset write");
-    seek_alignment(acknowledged, 3, "offset write");
-    if (inferred && (inferred_start < issued + offset - 8 || inferred_start > acknowledged + offset + 8)) begin
-      fail($sformatf("first frame after the offset write starts at cycle %0d, the write was issued at %0d and acknowledged at %0d, offset %0d",
-                     inferred_start, issued, acknowledged, offset));
-    end
-    wait_seek_done("offset write");
-    wait_frames(3, 6 * SYMBOL_SAMPLES, "after the offset write");
-    reg_expect(STATUS, 32'h0000_0002, 32'h0000_0002, "ALIGNED after the offset write");
-
-    // AFE reset in mid-traffic: the first word taken is the one at the third
-    // clk_afe edge after the release, and count 0 follows 'offset' samples on.
-    wait_cycles(300);
-    pulse_resets(RESET_AFE);
-    released = cycle;
-    seek_alignment(released, 5, "AFE reset");
-    if (inferred && (inferred_start < released + offset || inferred_start > released + 4 * 8 + offset + 8)) begin
-      fail($sformatf("first frame after the AFE reset starts at cycle %0d, released at %0d, offset %0d",
-                     inferred_start, released, offset));
-    end
-    wait_seek_done("AFE reset");
-    wait_frames(3, 6 * SYMBOL_SAMPLES, "after the AFE reset");
-    reg_expect(SAMPLE_OFFSET, 32'(offset), '1, "SAMPLE_OFFSET kept over an AFE reset");
-    check_compared(9, "realign");
-    finish_run();
-  endtask
-
   task automatic wait_seek_done(input string what);
     longint deadline;
     deadline = cycle + 4 * SYMBOL_SAMPLES;
@@ -1344,6 +1337,9 @@ module dmtrx_tb;
     int message;
     int zero_table;
     longint released;
+    longint issued;
+    longint acknowledged;
+    longint offset;
 
     load_set("ideal");
     compare_limit = set_symbols;
@@ -1353,6 +1349,7 @@ module dmtrx_tb;
     fec_compare = 1'b1;
     align(0, -1, 0);
     wait_frames(3, 6 * SYMBOL_SAMPLES, "aligned start");
+    reg_expect(STATUS, 32'h0000_0002, 32'h0000_0002, "ALIGNED after the start");
 
     // AFE reset alone: registers kept, the data path restarts by itself
     wait_cycles(150);
@@ -1362,6 +1359,39 @@ module dmtrx_tb;
     seek_alignment(released, 2, "AFE reset");
     wait_seek_done("AFE reset");
     wait_frames(2, 4 * SYMBOL_SAMPLES, "after the AFE reset");
+    reg_expect(STATUS, 32'h0000_0002, 32'h0000_0002, "ALIGNED after the AFE reset");
+
+    // Offset write in mid-traffic: count 0 comes 'offset' samples after the
+    // restart, and the FFT must start its frame there.
+    offset = longint'(params[P_RUN]);
+    wait_cycles(200);
+    issued = cycle;
+    reg_write32(SAMPLE_OFFSET, 32'(offset));
+    acknowledged = cycle;
+    reg_expect(STATUS, 32'h0, 32'h0000_0002, "ALIGNED right after the offset write");
+    seek_alignment(acknowledged, 3, "offset write");
+    if (inferred && (inferred_start < issued + offset - 8 || inferred_start > acknowledged + offset + 8)) begin
+      fail($sformatf("first frame after the offset write starts at cycle %0d, the write was issued at %0d and acknowledged at %0d, offset %0d",
+                     inferred_start, issued, acknowledged, offset));
+    end
+    wait_seek_done("offset write");
+    wait_frames(3, 6 * SYMBOL_SAMPLES, "after the offset write");
+    reg_expect(STATUS, 32'h0000_0002, 32'h0000_0002, "ALIGNED after the offset write");
+
+    // AFE reset at the new offset: the first word taken is the one at the
+    // third clk_afe edge after the release, and count 0 follows 'offset'
+    // samples on.
+    wait_cycles(300);
+    pulse_resets(RESET_AFE);
+    released = cycle;
+    seek_alignment(released, 5, "AFE reset at the new offset");
+    if (inferred && (inferred_start < released + offset || inferred_start > released + 4 * 8 + offset + 8)) begin
+      fail($sformatf("first frame after the AFE reset starts at cycle %0d, released at %0d, offset %0d",
+                     inferred_start, released, offset));
+    end
+    wait_seek_done("AFE reset at the new offset");
+    wait_frames(3, 6 * SYMBOL_SAMPLES, "after the AFE reset at the new offset");
+    reg_expect(SAMPLE_OFFSET, 32'(offset), '1, "SAMPLE_OFFSET kept over an AFE reset");
 
     // OAM reset alone in mid-message: the message is cut, the engine ends
     // without a swap, and the data path does not notice.
@@ -1426,7 +1456,7 @@ module dmtrx_tb;
     configure();
     align(6, -1, 0);
     wait_frames(3, 6 * SYMBOL_SAMPLES, "after every reset");
-    check_compared(18, "resets");
+    check_compared(24, "resets");
     finish_run();
   endtask
 
@@ -2387,6 +2417,63 @@ module dmtrx_tb;
   endtask
 
   // ==========================================================================
+  // Runs: update_limits and capture_clocking
+  // ==========================================================================
+  // capture_clocking plays the same set with every domain on scan_clk.
+  task automatic run_update_limits();
+    int count;
+    int limited;
+    int limits;
+    int taps;
+    int tone;
+    int message;
+    logic [31:0] word;
+    logic [63:0] wide;
+
+    load_set("limits");
+    compare_limit = int'(params[P_COMPARE]);
+    count = int'(params[P_RUN]);
+    limited = int'(params[P_RUN + 1]);
+    limits = int'(params[P_RUN + 2]);
+    taps = int'(params[P_RUN + 3]);
+    start_up();
+    reg_expect(ID, 32'h444D_5452, '1, {test_name, ": ID"});
+    configure();
+    reg_expect(LMS_CONTROL, params[P_LMS_CONTROL], '1, {test_name, ": LMS_CONTROL"});
+
+    // One-bit update limits from 2^-18 to 2^-3
+    for (int i = 0; i < count; i++) begin
+      tone = int'(tables[limited + i]);
+      word = {tables[limits + 2 * i + 1], tables[limits + 2 * i]};
+      reg_write32(LIMITS + 16'(tone * 4), word);
+      reg_expect(LIMITS + 16'(tone * 4), word, '1, {test_name, ": LIMITS read back"});
+    end
+
+    fec_compare = 1'b1;
+    frames_at_align = frames_done;
+    adc_stop_at = lead + longint'(compare_limit + 1) * SYMBOL_SAMPLES;
+    align(0, 0, 0);
+    wait_frame_done(compare_limit - 1, test_name);
+    wait_cycles(100);
+
+    for (int i = 0; i < count; i++) begin
+      tone = int'(tables[limited + i]);
+      reg_read64(TAP + 16'(tone * 4), wide);
+      if (wide !== table_word(taps + 4 * i)) begin
+        fail($sformatf("%s: TAP of tone %0d (update limit 2^%0d) is %h, model %h",
+                       test_name, tone, i - 18, wide, table_word(taps + 4 * i)));
+      end
+    end
+
+    // No window has ended, so the snapshot is still the cleared one
+    ready_mode = READY_RANDOM;
+    engine_run(int'(params[P_RUN + 4]), int'(params[P_RUN + 5]), -1, {test_name, ": engine on the cleared snapshot"},
+               message);
+    check_compared(compare_limit, test_name);
+    finish_run();
+  endtask
+
+  // ==========================================================================
   // Run: registers
   // ==========================================================================
   typedef struct {
@@ -2637,29 +2724,29 @@ module dmtrx_tb;
       test_name = "workload";
     end
     #1;
-    $display("run %s, clk_dsp period %0.4f ns", test_name, period_ns);
+    $display("run %s, %s period %0.4f ns", test_name, capture ? "scan_clk" : "clk_dsp", period_ns);
 
     // Each run's own length with some room, so that a hung run ends soon
     case (test_name)
-      "workload":        watchdog_cycles = 25_000;
-      "realign":         watchdog_cycles = 25_000;
-      "notch":           watchdog_cycles = 35_000;
-      "snapshot_start":  watchdog_cycles = 45_000;
-      "resets":          watchdog_cycles = 65_000;
-      "tap_write":       watchdog_cycles = 70_000;
-      "swap_deadline":   watchdog_cycles = 80_000;
-      "registers":       watchdog_cycles = 80_000;
-      "training":        watchdog_cycles = 85_000;
-      "engine":          watchdog_cycles = 95_000;
-      "loading":         watchdog_cycles = 130_000;
-      "crossing_resets": watchdog_cycles = 320_000;
-      default:           watchdog_cycles = 400_000;
+      "workload":         watchdog_cycles = 25_000;
+      "update_limits":    watchdog_cycles = 25_000;
+      "capture_clocking": watchdog_cycles = 25_000;
+      "notch":            watchdog_cycles = 35_000;
+      "snapshot_start":   watchdog_cycles = 45_000;
+      "tap_write":        watchdog_cycles = 70_000;
+      "swap_deadline":    watchdog_cycles = 80_000;
+      "registers":        watchdog_cycles = 80_000;
+      "training":         watchdog_cycles = 85_000;
+      "resets":           watchdog_cycles = 90_000;
+      "engine":           watchdog_cycles = 95_000;
+      "loading":          watchdog_cycles = 130_000;
+      "crossing_resets":  watchdog_cycles = 320_000;
+      default:            watchdog_cycles = 400_000;
     endcase
 
     case (test_name)
       "workload":  run_workload();
       "registers": run_registers();
-      "realign":   run_realign();
       "resets":    run_resets();
       "swap_deadline": run_swap_deadline();
       "crossing_resets": run_crossing_resets();
@@ -2669,6 +2756,8 @@ module dmtrx_tb;
       "tap_write": run_tap_write();
       "training":  run_training();
       "loading":   run_loading();
+      "update_limits": run_update_limits();
+      "capture_clocking": run_update_limits();
       default: begin
         fail({"unknown run ", test_name});
         finish_run();
