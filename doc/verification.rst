@@ -31,6 +31,14 @@ clk_reg    10 ns                              first edge at 3.3 ns
 scan_clk   held at 0                          scan_mode, scan_en and scan_in held at 0
 =========  =================================  =========================================
 
+The capture_clocking run is the exception. It holds scan_mode at 1 and
+scan_en at 0 from power-up, runs scan_clk at 10 ns (the 100 MHz of the
+interface specification) with its first edge at 0.5 ns, and holds the four
+functional clock pins at 1. The bench's own clocks of all four domains then
+follow scan_clk, and adc_valid is shown for one scan_clk edge in eight, the
+one at which clk_afe would rise. A clock mux that passes its functional
+clock, alone or together with scan_clk, leaves its domain without edges.
+
 Every reset pulse is 30 ns, the minimum of the interface specification,
 section 3. Inputs change half a period after the edge that samples them,
 and outputs are read half a period after the edge that sets them. No
@@ -64,6 +72,8 @@ loading    23       0 to 8 bits, bit fields above 8 and gains from 1 to 4095; th
                     tones in tone order rewritten for each way the packer can end a
                     symbol; a large tone that clips the ADC; CARRIER_PHASE 0x0553; an
                     engine table at a tie edge; an empty table
+limits     11       bring-up loading, LMS at MU_SHIFT 17, update limits of one bit
+                    (2^-18 to 2^-3) on 16 tones, the stream stopped after symbol 10
 =========  =======  ====================================================================
 
 The model (``model/dmtrx.py``) chains the unit models: the front-end
@@ -128,11 +138,12 @@ Run               Drives and checks                                          Cov
 workload          20 whole frames at full bring-up loading, every word       R1, R2, R12,
                   compared; the snapshot pass of the 16-frame window;        R15, power
                   prints the throughput and latency figures
-resets            an AFE, OAM and port reset alone in mid-traffic, a DSP     R6, R8, S6
-                  reset after a swap, all four together, each followed by
+resets            an AFE, OAM and port reset alone in mid-traffic, a DSP     R6, R8, S2,
+                  reset after a swap, all four together, each followed by    S6
                   an access raised for the first clk_reg edge after the
                   release; outcomes of the interface specification, section
-                  3; data path resumes and matches the model
+                  3; data path resumes and matches the model; an offset
+                  write and an AFE reset at the new offset in mid-traffic
 crossing_resets   an AFE reset starting in each of the 8 clk_dsp cycles of   R6
                   a word; a DSP reset in each of 62 clk_dsp cycles and a
                   port reset in every second of 32 cycles of a START; an
@@ -143,8 +154,8 @@ swap_deadline     oam_ready held before the S word across the deadline and   R5,
                   must send nothing and leave the next run intact
 engine            five engine runs on model snapshots: defaults, a bit       R4, S4
                   target inside a tie group, an energy-budget stop, a
-                  committed run whose swap the far end follows, and a run on
-                  the first snapshot after the swap
+                  committed run whose swap the far end follows, and a run
+                  on the first snapshot after the swap
 notch             a tone held at 0 bits over ten windows, loaded by the      R9
                   engine's table and reloaded
 snapshot_start    a start inside a snapshot pass, and one just before a      R13
@@ -154,12 +165,17 @@ registers         reset values, read and write, clamps, unlisted and         R7 
                   read-only addresses, memory windows, W1C, reg_irq, count   register map
                   saturation, the engine on the cleared snapshot, refused
                   starts that send nothing
-realign           an offset write and an AFE reset in mid-traffic            S2
 training          8 training frames on a window one sample early             S5
 loading           mixed loading, every packer ending, ADC clipping, the      packer,
                   whole SNR table and the taps and sums of sample tones      demapper, SNR
                   against the model, frames with no word
+update_limits     10 frames with 16 one-bit update limits, their taps        LMS update
+                  against the model, an engine run on the cleared snapshot   limit
+capture_clocking  update_limits with every domain on scan_clk                clock muxes,
+                                                                             capture mode
 ================  =========================================================  ================
+
+design.json lists every run above except capture_clocking (section 3.1).
 
 2.1 workload
 ------------
@@ -183,8 +199,13 @@ figures and the activity are those of the frames.
 ------------------------------
 
 After a reset of clk_afe alone, the run reads SAMPLE_OFFSET (kept) and
-realigns by inference. After rst_oam_n in mid-message, IRQ_STATUS must be
-LINK_ABORTED alone, ABORT_COUNT 1, the engine idle with no swap, and the
+realigns by inference. After an offset write of 300 in mid-traffic, ALIGNED
+must read 0, and the first whole frame must start 300 samples after a
+restart between the write and its acknowledge. After a second AFE reset, at
+the new offset, the first frame must start within the first symbol after
+the release, and SAMPLE_OFFSET must still read 300. Frames after each jump
+of the stream are compared. After rst_oam_n in mid-message, IRQ_STATUS must
+be LINK_ABORTED alone, ABORT_COUNT 1, the engine idle with no swap, and the
 data path undisturbed. After rst_reg_n in mid-read, the read must not
 complete and the register keeps its value. The DSP reset follows a
 committed swap: STATUS must show table A, and the registers, both tables,
@@ -255,14 +276,8 @@ observes, with the landing swept from 24 cycles before the tone's tap read
 to 32 cycles after it, and at least 12 planned between the read and the
 update's write. Every tap must read back as the port value.
 
-2.6 realign, training and loading
----------------------------------
-
-After an offset write of 300 in mid-traffic, ALIGNED must read 0, and the
-first whole frame must start 300 samples after a restart between the write
-and its acknowledge. After an AFE reset, the first frame must start within
-the first symbol after the release. Frames after the stream's jump are
-compared.
+2.6 training and loading
+------------------------
 
 The training run loads 2 bits on every tone and opens the update limits,
 since the default limit turns a tap by at most 2^-8 a symbol. The window one
@@ -324,41 +339,94 @@ is restarted at symbol 16. Symbols 16 to
 of symbol 19's frame gives one word with fec_last in every frame from
 there.
 
+2.7 update_limits and capture_clocking
+--------------------------------------
+
+The LMS clamps each step to the update limit L = U 2^12 with two 31-bit
+prefix adders, L - s and L + s, of which only the sign bit is used. When
+the limit field U has the single bit i, L has the single bit 12 + i. A step
+inside the limit (0 <= s < L, or -L < s < 0 for the second adder) then
+generates a carry at that bit and propagates it through every higher bit
+into the sign, and at each level of the adder one prefix term passes it on,
+the term whose lower group holds bit 12 + i. With U = 2^i for i = 0 to 15,
+every prefix term on the sign's path that can carry a limit bit (16 in each
+adder) decides the sign for some tone. The remaining terms on that path
+serve bits 0 to 11 and 28 and 29, where L has no bit, so they carry either
+nothing or the carry-in of a step exactly equal to L, whose clamp gives the
+same value.
+
+The limits set puts U = 2^i on tone 7 + 15i, with a tap bound field of
+0x7FF0 that the taps never reach, and runs LMS with MU_SHIFT 17, so that
+even the 2^-18 limit holds steps of both signs over the 20 updates of a tone
+(two components in each of 10 frames). The limits 2^-18 to 2^-16 also clamp
+some steps. The generator checks that each of the 16 tones has a step from
+0 up to its limit and a negative step inside it. The bench writes
+LMS_CONTROL 0x111 and the 16 LIMITS words and reads them back, compares
+frames 0 to 9, and stops the stream after symbol 10. It then compares the
+16 taps with the model. At the default window of 16 frames no window has
+ended, so the engine run that follows reads the cleared snapshot, and its
+message must equal the model's table.
+
+capture_clocking plays the same set with every domain on scan_clk (section
+1.1), so the register accesses, the ADC words, the frames, the taps and the
+OAM message depend on all four clock muxes. Its results equal those of
+update_limits, since the crossings work at any ratio of their clocks, and
+the gearbox sees one word every eight cycles as in functional mode.
+
 3 Results
 =========
 
 3.1 Runs
 --------
 
-The runs were built with Verilator 5.046 as sign-off builds them (--timing,
+The runs were built by sign-off's bench check (Verilator 5.046, --timing,
 -O1) against the RTL at commit cda8418, and run at a clk_dsp period of
-0.8889 ns. The results are listed below. The CPU times were taken on a
-shared machine under load and vary by about 30% from one measurement to
-the next.
+0.8889 ns, capture_clocking at a scan_clk period of 10 ns. The results are
+listed below. The check in build/scratch_bench/ci gave ``PASS bench 19 of
+19 items passed`` for the 12 runs that design.json lists, and
+``PASS coverage 3 of 3 items passed`` (99.2% of lines, 97.4% of
+branches). The CPU times were taken on a shared machine under load and
+vary by about 30% from one measurement to the next.
 
 ================  =======  ==========  ============================================
 Run               Result   CPU (s)     Figures
 ================  =======  ==========  ============================================
 workload          pass     0.42        3,705.8 Mb/s, latency 1,145 cycles
-resets            pass     0.78
-crossing_resets   pass     3.32
-swap_deadline     pass     1.08        committed at -5 cycles, late at -4
-engine            pass     1.23        headers 33 to 54 cycles after the model
-notch             pass     0.48
-snapshot_start    pass     0.54
-tap_write         pass     1.14        57 writes, 14 planned within the update
-registers         pass     0.88
-realign           pass     0.29
-training          pass     0.87
-loading           pass     1.12        80,000 cycles
-total                      12.2
+resets            pass     1.78
+crossing_resets   pass     3.60
+swap_deadline     pass     1.89        committed at -5 cycles, late at -4
+engine            pass     1.44        headers 33 to 54 cycles after the model
+notch             pass     0.86
+snapshot_start    pass     0.57
+tap_write         pass     1.90        57 writes, 14 planned within the update
+registers         pass     0.63
+training          pass     0.94
+loading           pass     2.19        80,000 cycles
+update_limits     pass     0.34        header 33 cycles after the model
+total                      16.6
+capture_clocking  pass     0.22        header 12 cycles after the model
 ================  =======  ==========  ============================================
 
-Sign-off's bench check passed all 12 runs in each of four sign-off runs
-and reported 12.7 to 17.2 s of RTL simulation for them together, against
-the 40 s allowed. The runs also pass from random initial values of every
-variable and register (Verilator seeds 3, 11 and 77 with random reset), as
-the gate-level runs start.
+Sign-off reported 16.6 s of RTL simulation for the 12 listed runs, against
+the 40 s allowed. Earlier sign-off runs of the previous 12 runs (with
+realign, now part of resets, in place of update_limits) reported 12.7 to
+17.2 s. The engine's header in capture_clocking comes closer to the model's
+count than in functional mode, because the register port and the OAM link
+then cross between clocks of the same rate. resets, update_limits and
+capture_clocking also pass from random initial values of every variable
+and register (Verilator seeds 3, 11 and 77 with random reset), as the
+gate-level runs start, and so did the earlier runs.
+
+capture_clocking is not listed in design.json. Sign-off's bench check
+fails a clock that some run toggles while design.json gives it no period,
+and design.json gives scan_clk none (``fail clock/scan_clk: period_ns is
+null; the runs applied 0.8889 ns``, in a run with capture_clocking listed
+and scan_clk at the clk_dsp period). Its figures above come from a copy of
+the repository in build/scratch_bench/repo, in which design.json gives
+scan_clk a period of 10.0 ns and lists capture_clocking in place of
+update_limits, which it contains. There the bench check passed
+(``PASS bench 19 of 19 items passed``, ``clock/scan_clk: period_ns is
+10.0; the runs applied 10.0 ns``), with 14.5 s of RTL simulation.
 
 Every run was seen to fail once on a deliberately wrong expected value (an
 FEC word, a table entry, a kept snapshot, a parameter). The checks added
@@ -376,6 +444,32 @@ tone order, each engine table against the greedy reference, the tie and
 budget cases, the loop's S, the training result and the loading set's
 eight packer endings.
 
+The new runs were seen to fail on faults planted in a copy of the RTL
+(build/scratch_bench/rtl_fault, logs in build/scratch_bench/faults2), in
+which each clock mux could be tied to its functional clock and the level-1
+prefix term of bit 21 of the limit adder L - s could be held at 0. The
+results are listed below. The same build with no fault passed both runs.
+
+==============================================  ================  =============================================
+Fault                                           Run               Failure
+==============================================  ================  =============================================
+clk_dsp mux output tied to clk_dsp              capture_clocking  no reg_ack for the first STATUS read
+clk_afe mux output tied to clk_afe              capture_clocking  frame 9 did not come, then 16 TAP mismatches
+clk_oam mux output tied to clk_oam              capture_clocking  watchdog at 25,000 cycles, no OAM header
+clk_reg mux output tied to clk_reg              capture_clocking  no reg_ack for the first STATUS read
+clk_afe mux inverter input at 0 (mutant 3:21)   capture_clocking  as clk_afe tied, since clk_afe OR scan_clk
+                                                                  is 1 throughout
+clk_afe mux output tied to clk_afe              update_limits     passes, as expected in functional mode
+limit adder term at 0 (mutant 1:15)             update_limits     TAP of tone 97 (2^-12) and tone 112 (2^-11)
+limit adder term at 0 (mutant 1:15)             capture_clocking  the same two taps
+limit adder term at 0 (mutant 1:15)             loading,          pass
+                                                tap_write
+==============================================  ================  =============================================
+
+The generator's check on the limits set failed on a first choice of
+MU_SHIFT 16 with the tones from 9 on, where tone 24 (U = 2) had no negative
+step inside its limit.
+
 3.2 Mutants
 -----------
 
@@ -383,24 +477,39 @@ Sign-off's mutant check (``signoff run --only lock,design,bench,mutants``)
 draws 30 mutants over all modules and 20 in control logic, and needs 26
 and 14 of them caught. The default draw (D) is the one that sign-off
 judges. Three more draws (``--seed 1`` to ``--seed 3``) were made for
-review, and the bench was improved on the survivors of all four. The
-figures are listed below. The line with the workload run alone is the
+review, and the bench was improved on the survivors of all four. The RTL
+has not changed since, so every draw holds the same mutants. The figures
+are listed below. The line with the workload run alone is the
 continuous-integration result from before the other runs were listed in
-design.json, and the lines marked "first loading run" come from a version
-of the loading run without the later additions.
+design.json, the lines marked "first loading run" come from a version of
+the loading run without the later additions, and the lines with realign
+come from the run set before realign became part of resets. The lines
+with update_limits are the runs that design.json lists now
+(build/scratch_bench/mutants and mutants_s1 to mutants_s3), and the lines
+with capture_clocking come from the copy of section 3.1
+(build/scratch_bench/repo/build/mutants_s0 to mutants_s3). Every one of
+these eight ended ``PASS mutants 2 of 2 items passed``.
 
 ==================================  =====  ==============  ==============
 Bench                               Draw   All modules     Control logic
 ==================================  =====  ==============  ==============
 workload run only                   D      20 of 30        6 of 20
 11 runs                             D      28 of 30        17 of 20
-12 runs, final                      D      28 of 30        18 of 20
+12 runs with realign                D      28 of 30        18 of 20
+12 runs with update_limits          D      28 of 30        18 of 20
+12 runs with capture_clocking       D      28 of 30        18 of 20
 12 runs, first loading run          1      27 of 30        18 of 20
-12 runs, final                      1      29 of 30        18 of 20
+12 runs with realign                1      29 of 30        18 of 20
+12 runs with update_limits          1      30 of 30        18 of 20
+12 runs with capture_clocking       1      30 of 30        18 of 20
 11 runs                             2      27 of 30        18 of 20
-12 runs, final                      2      28 of 30        18 of 20
+12 runs with realign                2      28 of 30        18 of 20
+12 runs with update_limits          2      28 of 30        18 of 20
+12 runs with capture_clocking       2      28 of 30        18 of 20
 12 runs, first loading run          3      27 of 30        17 of 20
-12 runs, final                      3      28 of 30        19 of 20
+12 runs with realign                3      28 of 30        19 of 20
+12 runs with update_limits          3      28 of 30        19 of 20
+12 runs with capture_clocking       3      29 of 30        19 of 20
 ==================================  =====  ==============  ==============
 
 The checks that caught the former survivors are listed below. Each one
@@ -420,12 +529,19 @@ D:91    a START while busy also enters the    the engine run after a refused sta
 3:23    CARRIER_PHASE bit 4 taken as 0        the loading run at CARRIER_PHASE 0x0553
 3:98    SNR window count bit 4 stuck at 0     the workload's snapshot check (16-frame window)
 3:100   tie range test always true            the loading run's engine at a tie edge
+1:15    level-1 prefix term of bit 21 of the  the taps of tones 97 and 112 (update limits
+        limit adder L - s stuck at 0          2^-12 and 2^-11) in update_limits, and in
+                                              capture_clocking in the copy
+3:21    clk_afe mux select inverter input     capture_clocking, only in the copy, since
+        stuck at 0                            design.json does not list it (no AFE word)
 ======  ====================================  ============================================
 
-The survivors left are listed below, named by draw and number, with what
-each changes. None of them was found to change an output in a reachable
-state, except 1:15 and 2:12, which need data patterns that the ADC stream
-cannot aim at.
+The survivors of the runs that design.json lists are listed below, named
+by draw and number, with what each changes. None of them was found to
+change an output in a reachable state, except 2:12, which needs a data
+pattern that the ADC stream cannot aim at, and 3:21, which capture_clocking
+catches. With capture_clocking listed in place of update_limits, 3:21 is
+caught and the other survivors are the same.
 
 ======  ==============================  ========================================================
 Mutant  Place                           Effect
@@ -443,9 +559,6 @@ D:90    packer held word loaded every   the held word changes only when a tone w
 D:106   decision-power low half read    the extra reads reach the output register in cycles that
         every cycle                     nothing takes, since the data path and the port take it
                                         in the cycle after their own read
-1:15    one prefix term of the LMS      changes the compare only for a step whose bits carry
-        update-limit compare stuck at   through that term, which the nine limited tones of the
-        0                               loading run did not give
 1:94    u_incr enabled every cycle      as D:106, for the loading engine's increment memory
 1:105   frame flag set after a frame's  the next even position accepted is always position 0 of
         last tone                       the next frame, and a restart clears the flag as before
@@ -461,8 +574,10 @@ D:106   decision-power low half read    the extra reads reach the output registe
                                         within the same clk_reg cycle
 3:16    FFT stage-9 difference carry    changes the odd output positions only, bins 256 to 511,
         inverted                        which the tone processor discards
-3:21    clk_afe mux stuck on the        acts only with scan_mode at 1, which no run applies
-        functional clock
+3:21    clk_afe mux select inverter     acts only with scan_mode at 1. The mux then gives
+        input stuck at 0                clk_afe OR scan_clk, so capture_clocking, with clk_afe
+                                        held at 1, takes no AFE word. That run is not listed
+                                        (section 3.1)
 3:92    snapshot flag without its       the flag loads every cycle, so it differs only in the
         reset                           first cycle of a reset, when nothing reads it
 ======  ==============================  ========================================================
@@ -470,13 +585,15 @@ D:106   decision-power low half read    the extra reads reach the output registe
 3.3 Gate level
 --------------
 
-Sign-off's gate-level check (``signoff run --only gatesim``) ran the final
-12 runs on the synthesized netlist build/flow/1_synth.v, written after the
-last RTL change, from three random starts and from all ones. All 48 runs
-passed. One start of the 12 runs took 42 s of wall time on the loaded
-machine (crossing_resets 12.3 s, loading 6.3 s). The check on the final
-netlist could not run, because the layout database build/flow/11_final.odb
-does not exist yet, so gatesim as a whole fails for now.
+Sign-off's gate-level check (``signoff run --only gatesim``) ran the 12
+runs that design.json lists on the synthesized netlist build/flow/1_synth.v
+and on the final netlist of build/flow/11_final.odb, from three random
+starts and from all ones, and all 96 passed (build/scratch_bench/gatesim,
+``PASS gatesim 24 of 24 items passed``). In the copy of section 3.1,
+capture_clocking passed the same eight starts on both netlists, with its
+scan flops in capture (build/scratch_bench/repo/build/gatesim). An earlier
+check of the previous 12 runs took 42 s of wall time for one start on the
+loaded machine (crossing_resets 12.3 s, loading 6.3 s).
 
 4 Decisions on the specifications
 =================================
