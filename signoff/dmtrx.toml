@@ -116,3 +116,47 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted after synthesis; the RTL drives scan_out low"
+
+# ============================================================================
+# Planted faults
+# ============================================================================
+# Each fault breaks the input of one of the project's own checks in the copy,
+# and its command runs that check alone on one thread. The build scripts pick
+# the instance they damage from the copy's build, so a restitched chain file
+# or a new netlist needs no change here.
+[[fault]]
+name    = "late_register"
+build   = "openroad -no_init -no_splash -threads 1 -exit tests/faults/late_register.tcl"
+command = "CHECK_MODE=func CHECK_CORNER=slow CHECK_OUT=build/scratch_faults/checks openroad -no_init -no_splash -threads 1 -exit scripts/check_clocks.tcl && grep -qx 'CLOCK CHECK PASS' build/scratch_faults/checks/clocks_func_slow.txt"
+says    = "clk_dsp skew"
+needs   = ["build/flow/11_final.odb", "build/flow/scan_chains.txt"]
+release = true
+
+[[fault]]
+name    = "sram_flavour_cell"
+build   = "openroad -no_init -no_splash -threads 1 -exit tests/faults/sram_flavour_cell.tcl"
+command = "CHECK_OUT=build/scratch_faults/checks openroad -no_init -no_splash -threads 1 -exit scripts/check_cells.tcl && grep -qx 'CELL CHECK PASS' build/scratch_faults/checks/cells.txt"
+says    = "of no known Vt flavour"
+needs   = ["build/flow/11_final.odb", "build/flow/2_scan.odb"]
+
+[[fault]]
+name    = "broken_scan_hop"
+build   = "openroad -no_init -no_splash -threads 1 -exit tests/faults/broken_scan_hop.tcl"
+command = "CHECK_OUT=build/scratch_faults/checks scripts/check_scan.sh"
+says    = "scan_out never repeats scan_in"
+needs   = ["build/flow/11_final.odb", "build/flow/scan_chains.txt"]
+release = true
+
+[[fault]]
+name    = "unreset_ack"
+patch   = "tests/faults/unreset_ack.patch"
+command = "scripts/check_reset.sh build/scratch_faults/reset"
+says    = "unknown clk_reg output"
+release = true
+
+[[fault]]
+name    = "macro_off_table"
+build   = "openroad -no_init -no_splash -threads 1 -exit tests/faults/macro_off_table.tcl"
+command = "mkdir -p build/scratch_faults && openroad -no_init -no_splash -threads 1 -exit scripts/check_floorplan.tcl | tee build/scratch_faults/floorplan.log && grep -q '^floorplan check passed' build/scratch_faults/floorplan.log"
+says    = "macro group tables breaks its rule"
+needs   = ["build/flow/5_place.odb"]
