@@ -5,6 +5,7 @@
 # rules share. Each stage starts from the checkpoint before it.
 
 VIEWS      := $(FLOW)/views
+HANDOFF    ?= build/handoff
 CORNERS    := slow fast
 KLAYOUT    := klayout
 LYT        := $(FLOW)/klayout.lyt
@@ -12,7 +13,8 @@ CELL_GDS   := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_2
 CELL_LEFS  := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MACRO_LEFS := $(foreach master,fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46 fakeram7_256x32,$(FLOW_HOME)/platforms/asap7/lef/$(master).lef)
 
-.PHONY: stitch cts groute shift-hold route eco final gds views backend check-modes signoff-timing routed-picture
+.PHONY: stitch cts groute shift-hold route eco final gds views handoff update-views backend check-modes \
+        signoff-timing routed-picture
 
 stitch:  $(FLOW)/6_stitch.odb
 cts:     $(FLOW)/7_cts.odb
@@ -22,7 +24,7 @@ route:   $(FLOW)/9_route.odb
 eco:     $(FLOW)/10_eco.odb
 final:   $(FLOW)/11_final.odb
 gds:     $(FLOW)/11_final.gds
-backend: gds views
+backend: gds views handoff
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -104,23 +106,62 @@ $(FLOW)/11_final.gds: $(FLOW)/11_final.odb $(LYT)
 # Hand-off views
 # ----------------------------------------------------------------------------
 # Each Liberty model is written in a session of its own, so that a corner
-# never takes another's clock-to-output.
-VIEW_FILES := $(VIEWS)/dmtrx.lef $(VIEWS)/dmtrx.v $(foreach mode,func shift,$(VIEWS)/dmtrx_$(mode).sdc) \
-              $(foreach corner,$(CORNERS),$(VIEWS)/dmtrx_$(corner).lib $(VIEWS)/dmtrx_$(corner).spef)
+# never takes another's clock-to-output. The constraints are written with
+# both corners' parasitics loaded, and the final timing of each mode is
+# reported one corner a session on the same parasitics.
+VIEW_MODES   := func shift
+VIEW_SPEFS   := $(foreach corner,$(CORNERS),$(VIEWS)/dmtrx_$(corner).spef)
+VIEW_FILES   := $(VIEWS)/dmtrx.lef $(VIEWS)/dmtrx.v $(foreach mode,$(VIEW_MODES),$(VIEWS)/dmtrx_$(mode).sdc) \
+                $(foreach corner,$(CORNERS),$(VIEWS)/dmtrx_$(corner).lib) $(VIEW_SPEFS)
+VIEW_REPORTS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(CORNERS),$(FLOW)/reports/final_$(mode)_$(corner).txt))
+VIEW_RUN     := FLOW_BUILD=$(FLOW) $(OPENROAD) flow/views.tcl
 
-views: $(VIEW_FILES)
+views: $(VIEW_FILES) $(VIEW_REPORTS)
 
-$(VIEWS)/dmtrx.lef $(VIEWS)/dmtrx.v &: $(FLOW)/11_final.odb flow/views.tcl
+$(FLOW)/views.inputs: $(FLOW)/11_final.odb FORCE
+	$(call refresh_inputs,$@,$(FLOW)/11_final.odb $(FLOW)/11_final.v flow/views.tcl $(SETTINGS) $(SDC_FILES))
+
+$(VIEWS)/dmtrx.lef $(VIEWS)/dmtrx.v &: $(FLOW)/views.inputs
 	@mkdir -p $(VIEWS)
-	$(call run_stage,views_layout,FLOW_VIEW=layout $(OPENROAD) flow/views.tcl)
+	$(call run_stage,views_layout,FLOW_VIEW=layout $(VIEW_RUN))
 
-$(VIEWS)/dmtrx_func.sdc $(VIEWS)/dmtrx_shift.sdc: $(VIEWS)/dmtrx_%.sdc: $(FLOW)/11_final.odb flow/views.tcl $(SDC_FILES)
+$(VIEWS)/dmtrx_%.lib $(VIEWS)/dmtrx_%.spef &: $(FLOW)/views.inputs
 	@mkdir -p $(VIEWS)
-	$(call run_stage,views_$*,FLOW_VIEW=$* $(OPENROAD) flow/views.tcl)
+	$(call run_stage,views_$*,FLOW_VIEW=$* $(VIEW_RUN))
 
-$(VIEWS)/dmtrx_%.lib $(VIEWS)/dmtrx_%.spef &: $(FLOW)/11_final.odb flow/views.tcl $(SDC_FILES)
-	@mkdir -p $(VIEWS)
-	$(call run_stage,views_$*,FLOW_VIEW=$* $(OPENROAD) flow/views.tcl)
+$(VIEWS)/dmtrx_func.sdc $(VIEWS)/dmtrx_shift.sdc: $(VIEWS)/dmtrx_%.sdc: $(FLOW)/views.inputs $(VIEW_SPEFS)
+	$(call run_stage,views_$*,FLOW_VIEW=$* $(VIEW_RUN))
+
+$(FLOW)/reports/final_%_slow.txt: $(FLOW)/views.inputs $(VIEWS)/dmtrx_slow.spef
+	$(call run_stage,views_timing_$*_slow,FLOW_VIEW=timing FLOW_MODE=$* FLOW_CORNER=slow $(VIEW_RUN))
+
+$(FLOW)/reports/final_%_fast.txt: $(FLOW)/views.inputs $(VIEWS)/dmtrx_fast.spef
+	$(call run_stage,views_timing_$*_fast,FLOW_VIEW=timing FLOW_MODE=$* FLOW_CORNER=fast $(VIEW_RUN))
+
+# One folder for the top: the views, the GDS and the clock offset table
+HANDOFF_FILES := $(patsubst $(VIEWS)/%,$(HANDOFF)/%,$(VIEW_FILES)) $(HANDOFF)/dmtrx.gds $(HANDOFF)/offsets.tsv
+
+handoff: $(HANDOFF_FILES)
+
+$(HANDOFF)/dmtrx.gds: $(FLOW)/11_final.gds
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/offsets.tsv: signoff/offsets.tsv
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/%: $(VIEWS)/%
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+# The text views that are committed, each compared by sign-off with the one
+# just built
+COMMITTED_VIEWS := dmtrx.lef dmtrx_slow.lib dmtrx_fast.lib dmtrx_func.sdc dmtrx_shift.sdc
+
+update-views: $(addprefix $(HANDOFF)/,$(COMMITTED_VIEWS))
+	@mkdir -p views
+	cp $^ views/
 
 # ----------------------------------------------------------------------------
 # Checks and records
