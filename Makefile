@@ -155,6 +155,7 @@ signoff/dmtrx_power.toml: $(FLOW)/reports/power_sources.toml
 	  echo "# ----------------------------------------------------------------------------"; \
 	  echo "[power]"; cat $<; } > $@
 include scripts/checks.mk
+include scripts/views.mk
 include scripts/analysis.mk
 
 # ----------------------------------------------------------------------------
@@ -168,4 +169,5 @@ signoff: backend
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 | tee build/signoff.log || status=1; \
 	$(MAKE) signoff-scripts || status=1; \
+	$(MAKE) view-checks || status=1; \
 	exit $$status
