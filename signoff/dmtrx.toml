@@ -160,3 +160,28 @@ build   = "openroad -no_init -no_splash -threads 1 -exit tests/faults/macro_off_
 command = "mkdir -p build/scratch_faults && openroad -no_init -no_splash -threads 1 -exit scripts/check_floorplan.tcl | tee build/scratch_faults/floorplan.log && grep -q '^floorplan check passed' build/scratch_faults/floorplan.log"
 says    = "macro group tables breaks its rule"
 needs   = ["build/flow/5_place.odb"]
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+# The committed text views equal the ones that make handoff has just built
+# from the final database, Liberty figures within 1%.
+[[rebuilt]]
+committed = "views/dmtrx.lef"
+built     = "build/handoff/dmtrx.lef"
+
+[[rebuilt]]
+committed = "views/dmtrx_slow.lib"
+built     = "build/handoff/dmtrx_slow.lib"
+
+[[rebuilt]]
+committed = "views/dmtrx_fast.lib"
+built     = "build/handoff/dmtrx_fast.lib"
+
+[[rebuilt]]
+committed = "views/dmtrx_func.sdc"
+built     = "build/handoff/dmtrx_func.sdc"
+
+[[rebuilt]]
+committed = "views/dmtrx_shift.sdc"
+built     = "build/handoff/dmtrx_shift.sdc"
