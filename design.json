@@ -75,7 +75,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -123,7 +123,7 @@
       "+test=registers",
       "+test=training",
       "+test=loading",
-      "+test=update_limits"
+      "+test=capture_clocking"
     ]
   },
   "spec": "doc/specification.rst",

@@ -175,7 +175,7 @@ capture_clocking  update_limits with every domain on scan_clk                clo
                                                                              capture mode
 ================  =========================================================  ================
 
-design.json lists every run above except capture_clocking (section 3.1).
+design.json lists every run above except update_limits, whose set capture_clocking plays on scan_clk, because a bench may list at most 12 runs (section 3.1).
 
 2.1 workload
 ------------
@@ -417,16 +417,16 @@ capture_clocking also pass from random initial values of every variable
 and register (Verilator seeds 3, 11 and 77 with random reset), as the
 gate-level runs start, and so did the earlier runs.
 
-capture_clocking is not listed in design.json. Sign-off's bench check
-fails a clock that some run toggles while design.json gives it no period,
-and design.json gives scan_clk none (``fail clock/scan_clk: period_ns is
-null; the runs applied 0.8889 ns``, in a run with capture_clocking listed
-and scan_clk at the clk_dsp period). Its figures above come from a copy of
-the repository in build/scratch_bench/repo, in which design.json gives
-scan_clk a period of 10.0 ns and lists capture_clocking in place of
-update_limits, which it contains. There the bench check passed
-(``PASS bench 19 of 19 items passed``, ``clock/scan_clk: period_ns is
-10.0; the runs applied 10.0 ns``), with 14.5 s of RTL simulation.
+design.json gives scan_clk a period of 10.0 ns and lists capture_clocking
+in place of update_limits, which it contains, since a bench may list at
+most 12 runs (``bench/runs: 13 runs (at most 12)``) and sign-off's bench
+check fails a clock that a run toggles while design.json gives it no
+period. With that list the bench check passed in build/scratch_lead/bench
+(``PASS bench 19 of 19 items passed``), and coverage and the default
+mutant draw passed in build/scratch_lead/mut (``PASS coverage 3 of 3
+items passed``, ``PASS mutants 2 of 2 items passed``, with the four
+survivors D:2, D:7, D:90 and D:106). update_limits stays in the bench and
+passes when run alone, as above.
 
 Every run was seen to fail once on a deliberately wrong expected value (an
 FEC word, a table entry, a kept snapshot, a parameter). The checks added
@@ -484,10 +484,11 @@ continuous-integration result from before the other runs were listed in
 design.json, the lines marked "first loading run" come from a version of
 the loading run without the later additions, and the lines with realign
 come from the run set before realign became part of resets. The lines
-with update_limits are the runs that design.json lists now
-(build/scratch_bench/mutants and mutants_s1 to mutants_s3), and the lines
-with capture_clocking come from the copy of section 3.1
-(build/scratch_bench/repo/build/mutants_s0 to mutants_s3). Every one of
+with update_limits come from the run set before capture_clocking took its
+place (build/scratch_bench/mutants and mutants_s1 to mutants_s3), and the
+lines with capture_clocking are the runs that design.json lists now
+(build/scratch_bench/repo/build/mutants_s0 to mutants_s3, from a copy of
+the repository with the same list, and build/scratch_lead/mut for draw D). Every one of
 these eight ended ``PASS mutants 2 of 2 items passed``.
 
 ==================================  =====  ==============  ==============
@@ -532,16 +533,14 @@ D:91    a START while busy also enters the    the engine run after a refused sta
 1:15    level-1 prefix term of bit 21 of the  the taps of tones 97 and 112 (update limits
         limit adder L - s stuck at 0          2^-12 and 2^-11) in update_limits, and in
                                               capture_clocking in the copy
-3:21    clk_afe mux select inverter input     capture_clocking, only in the copy, since
-        stuck at 0                            design.json does not list it (no AFE word)
+3:21    clk_afe mux select inverter input     capture_clocking (no AFE word)
+        stuck at 0
 ======  ====================================  ============================================
 
 The survivors of the runs that design.json lists are listed below, named
 by draw and number, with what each changes. None of them was found to
 change an output in a reachable state, except 2:12, which needs a data
-pattern that the ADC stream cannot aim at, and 3:21, which capture_clocking
-catches. With capture_clocking listed in place of update_limits, 3:21 is
-caught and the other survivors are the same.
+pattern that the ADC stream cannot aim at.
 
 ======  ==============================  ========================================================
 Mutant  Place                           Effect
@@ -574,10 +573,6 @@ D:106   decision-power low half read    the extra reads reach the output registe
                                         within the same clk_reg cycle
 3:16    FFT stage-9 difference carry    changes the odd output positions only, bins 256 to 511,
         inverted                        which the tone processor discards
-3:21    clk_afe mux select inverter     acts only with scan_mode at 1. The mux then gives
-        input stuck at 0                clk_afe OR scan_clk, so capture_clocking, with clk_afe
-                                        held at 1, takes no AFE word. That run is not listed
-                                        (section 3.1)
 3:92    snapshot flag without its       the flag loads every cycle, so it differs only in the
         reset                           first cycle of a reset, when nothing reads it
 ======  ==============================  ========================================================
@@ -586,7 +581,8 @@ D:106   decision-power low half read    the extra reads reach the output registe
 --------------
 
 Sign-off's gate-level check (``signoff run --only gatesim``) ran the 12
-runs that design.json lists on the synthesized netlist build/flow/1_synth.v
+runs that design.json listed before capture_clocking took the place of
+update_limits on the synthesized netlist build/flow/1_synth.v
 and on the final netlist of build/flow/11_final.odb, from three random
 starts and from all ones, and all 96 passed (build/scratch_bench/gatesim,
 ``PASS gatesim 24 of 24 items passed``). In the copy of section 3.1,
