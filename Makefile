@@ -165,9 +165,12 @@ include scripts/analysis.mk
 # project's own checks. The command's verdict is kept in build/signoff.
 .PHONY: signoff
 
+# SIGNOFF_FLAGS=--release judges the release bars as well.
+SIGNOFF_FLAGS ?=
+
 signoff: backend
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 | tee build/signoff.log || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) | tee build/signoff.log || status=1; \
 	$(MAKE) signoff-scripts || status=1; \
 	$(MAKE) view-checks || status=1; \
 	exit $$status

@@ -145,15 +145,25 @@ empty: no path of the current layout needs an offset.
 11.6 Scan chain order
 ---------------------
 
-The chains are stitched after placement (``flow/stitch.tcl``). The scan
-flops of each domain are sorted by x and cut into strips of equal count,
-one a chain, so the 13 clk_dsp chains hold 747 or 748 flops each. A chain
-runs south down the west half of its strip and north up the east half,
-so both of its ends lie at the north edge beside the scan ports. Both
-ends sit on flops outside every clock gate, because OpenSTA passes no
-clock through a gate that scan_en holds open, and a synchronizer's first
-stage never ends a chain. Each scan port gets a BUFx2 at its pin. The
-order and the inversions of each chain are written to
+The chains are stitched twice. After placement (``flow/stitch.tcl``) the
+scan flops of each domain are sorted by x and cut into strips of equal
+count, one a chain, which fixes the chain of every flop's domain, the
+scan ports and their buffers (a BUFx2 at each pin). Once the tree is
+built and balanced, and ahead of its timing repair, the tree stage
+(``flow/chains.tcl``) orders every domain again along its own tree: a
+depth-first walk from the mux takes the flops of each leaf buffer
+together, visits sibling branches in nearest-neighbour order, and is cut
+into the domain's chains. A hop between two flops of one leaf sees no
+skew, so it needs no hold buffer, while a hop between leaves can see the
+whole skew of the domain (56 ps at SS for clk_dsp). In run 023 the walk
+left 815 hops between leaves where the placement order had 3,938, for 3%
+more hop wire (19,608 um against 18,956 um). The 13 clk_dsp chains hold
+747 or 748 flops each.
+
+Each chain takes as its ends the flops nearest to its cut points that
+lie outside every clock gate, because OpenSTA passes no clock through a
+gate that scan_en holds open, and a synchronizer's first stage never
+ends a chain. The order and the inversions of each chain are written to
 ``build/flow/scan_chains.txt`` for the shift simulation.
 
 11.7 Hold in shift mode
@@ -161,13 +171,41 @@ order and the inversions of each chain are written to
 
 In shift mode every tree carries scan_clk, so the paths between domains
 become same-clock paths with a hold check, and the functional repair
-never sees them. A stage of its own (``flow/shift_hold.tcl``) repairs
-them on the global routes with the shift SDC, ahead of detailed routing,
-so that the router lays out the buffers once. The worst of them start in
-the short clk_reg and clk_oam trees (about 75 ps at FF against 165 ps for
-clk_dsp), which once routed come out earlier against clk_dsp than on the
-global routes. For that repair only, the early cell delays of those two
-trees are derated to 0.6 of the SDC's, which takes about 25 ps off their
-launch at FF; a margin of 40 ps on every endpoint instead would have
-buffered 15,348 scan hops. The ECO stage on the routed database repairs
-whatever remains, in one session a mode.
+never sees them. None of them carries shift data except the scan ports,
+since every chain stays inside its own domain (section 11.6). The
+following table counts the shift-mode hold endpoints whose launching and
+capturing trees differ, at FF on the database of run 019, with scan_en
+held at 1 as sign-off holds it (``scripts/shift_domains.tcl``).
+
+=================  =================  ===============  =========  ===========
+Launching tree     Capturing tree     Kind             Endpoints  Shift data
+=================  =================  ===============  =========  ===========
+clk_afe            clk_dsp            gearbox          50         no
+clk_oam            clk_dsp            synchronizer     5          no
+clk_reg            clk_dsp            synchronizer     2          no
+clk_reg            clk_dsp            register port    47         no
+clk_dsp            output port        fec_*            34         no
+clk_oam            output port        oam_*            18         no
+clk_reg            output port        reg_*            34         no
+input port         clk_afe            adc_*            64         no
+every tree         output port        scan_out         16         yes
+input port         every tree         scan_in          16         yes
+=================  =================  ===============  =========  ===========
+
+The clk_oam and clk_reg trees are short (about 90 ps at FF against
+180 ps for clk_dsp), so their registers launch early against the
+clk_dsp registers and against the output budgets, which count from the
+mean arrival of all scan_clk registers. The shift-hold stage
+(``flow/shift_hold.tcl``) therefore first balances the trees at
+scan_clk. Delay buffers (BUFx2) on the scan_clk input of the clk_afe,
+clk_oam and clk_reg muxes bring the mean register arrival of each tree,
+averaged over SS and FF, to within 10 ps of the clk_dsp mean (of the
+gearbox registers, for clk_afe). The buffers act in shift only, because
+the functional clock takes the other input of the mux. The average of
+two corners is used because the buffer chain slows more from FF to SS
+than the trees do; balanced at SS alone, the short trees stayed 20 ps
+early at FF. The stage then repairs the remaining shift hold on the
+global routes with a 15 ps margin, ahead of detailed routing, so that
+the router lays out the buffers once. The ECO stage on the routed
+database repairs whatever remains, in one session a mode.
+
