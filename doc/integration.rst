@@ -412,9 +412,12 @@ of which leakage                1.9
 The block uses M1 to M7 for its cells, signals and clocks, and M7 to M9
 for its supply mesh, so the chip may route no signal over the block on any
 layer. The whole outline is a keep-out for the chip's cells and wires.
-The LEF abstract of run 019 obstructs M1 to M9 from x 0 to 112.432 um and
-from y 0.211 to 226.80 um, and the strips that it leaves along the east
-and south edges belong to the keep-out all the same. The chip reaches
+The hand-off LEF abstract obstructs M1 to M9 over the whole outline
+(114.48 x 226.80 um), which the view check of the hand-off views confirms
+(``make view-checks``). The abstract of run 019 had left strips of
+2.048 um along the east edge and 0.211 um along the south edge open,
+which the abstract session now covers with an M1 obstruction over the
+die. The chip reaches
 the signal pins from outside the outline on the layers of section 2, and
 connects VDD and VSS to the M9 pins from above through the bumps of
 section 7.2.

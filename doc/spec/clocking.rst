@@ -206,6 +206,13 @@ two corners is used because the buffer chain slows more from FF to SS
 than the trees do; balanced at SS alone, the short trees stayed 20 ps
 early at FF. The stage then repairs the remaining shift hold on the
 global routes with a 15 ps margin, ahead of detailed routing, so that
-the router lays out the buffers once. The ECO stage on the routed
-database repairs whatever remains, in one session a mode.
+the router lays out the buffers once.
+
+Once routed, the short trees come out about 23 ps earlier and clk_dsp 6
+to 15 ps later than on the global routes, so a few cross-tree paths miss
+again (-16.3 ps at FF in run 023). The shift session of the ECO stage
+(``flow/eco.tcl``) therefore balances the trees once more on the
+extracted routes with the same procedure (``flow/shift_balance.tcl``),
+which brought the worst shift hold to -1.7 ps with 6 more delay buffers,
+and then repairs only what still fails, at a 5 ps margin.
 
