@@ -17,3 +17,6 @@ run,design,stage,clk_dsp_wns_ps,clk_dsp_tns_ps,hold_ps,overflow,drc,cells,die_ar
 018,placed integrated top from the tree stage,route and sign-off,16.4,0.0,4.2,0,0,73902,25964.1,9995.6,2.36,2.63,018_clock_hold_closure.rst
 019,placed integrated top from the tree stage,sign-off (record),15.8,0.0,4.6,0,0,73903,25964.1,9996.0,2.36,2.63,019_signoff_pass.rst
 020,clean checkout of commit 3b73341,make signoff in one piece,18.2,0.0,4.1,0,0,73911,25964.1,9996.8,2.36,2.63,020_clean_checkout.rst
+021,placed integrated top from the tree stage (run 019 database),sign-off --release with the planted faults,15.8,0.0,4.6,0,0,73903,25964.1,9996.0,2.36,2.63,021_planted_faults.rst
+022,placed integrated top from the tree stage (run 019 database),hand-off views and view checks,15.8,0.0,4.6,0,0,73903,25964.1,9996.0,2.36,2.63,022_view_checks.rst
+023,chains along the tree and shift balance (flow of commit b5f12c6),tree stage to views and sign-off (record),17.6,0.0,3.6,0,0,70585,25964.1,9759.2,2.36,2.63,023_shift_balance_chains.rst
