@@ -7,6 +7,12 @@ signoff/dmtrx.toml -j 6 --record`` on the result. The verdict line was::
 
     SIGNOFF PASS dmtrx: 30 passed; not applicable: frozen, antenna, levels, record
 
+The project's own checks passed on the same database (``make
+signoff-scripts``: clocks in both modes at SS and FF, cells, scan shift
+and the four-state reset simulation), and so did the view checks of the
+hand-off views that ``make handoff`` built from it (``make view-checks``:
+timing of both modes at SS and FF, pins, abstract).
+
 Shift-mode hold
 ---------------
 
