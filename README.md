@@ -13,47 +13,49 @@ at a symbol boundary. The block is one hardened level, `dmtrx`, on ASAP7 at
 
 ![Routed dmtrx](runs/routed.png)
 
-The picture shows the routed block of run 019 (110 x 222 um core), drawn
+The picture shows the routed block of run 023 (110 x 222 um core), drawn
 by `make routed-picture`: the macros, outlined, at the north edge, along
 the east edge, in the middle and in the south-east, and the signal wires
 on M2 to M4 in shades of blue, M5 in green, M6 in yellow and M7 in red.
 
 ## Targets and results
 
-The figures below come from the full run of the `signoff` command that
-signed the block off (run 019, verdict lines in runs/019_signoff_report.txt,
-figures in runs/signoff.csv) on the final database and GDS built by the
-flow scripts of commit 2fc0f29, from the project's own checks on the same
-database (`make signoff-scripts`), and from the bench on the RTL. Figures
-that rest on the macros' typical-only views are estimates. Slack is the
-worst over all paths of the mode; every total negative slack is 0.
+The figures below come from the full run of the `signoff` command on
+the final database and GDS of run 023 (flow scripts of commit b5f12c6,
+verdict lines in runs/023_shift_balance_chains.rst, figures in
+runs/signoff.csv), from the project's own checks on the same database
+(`make signoff-scripts`, `make view-checks`), and from the bench on the
+RTL. Figures that rest on the macros' typical-only views are estimates.
+Slack is the worst over all paths of the mode; every total negative
+slack is 0.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, delivered bits at the bring-up loading (workload) | at least 3,700 Mb/s | 3,705.8 Mb/s | sign-off bench |
-| Latency, first ADC word to last FEC word | at most 1,250 cycles | 1,145 cycles | sign-off bench |
-| Outline, `die_area_um2` (die 114.48 x 226.80 um), locked | at most 25,965 um2 | 25,964 um2 | sign-off placement |
-| Setup, func, SS / TT / FF | 0 ps | +15.8 / +250.8 / +343.2 ps | sign-off slack |
-| Hold, func, SS / TT / FF | 0 ps | +16.7 / +12.3 / +4.6 ps | sign-off slack |
-| Setup, shift, SS / TT / FF | 0 ps | +6,769 / +7,075 / +7,243 ps | sign-off slack |
-| Hold, shift, SS / TT / FF | 0 ps | +25.8 / +12.3 / +4.6 ps | sign-off slack |
-| Insertion delay at SS, clk_dsp (latest, mean) | at most 350 ps | 318.3 ps, 288.0 ps | own clock check |
-| Insertion delay at SS, clk_afe (latest, mean) | at most 350 ps | 302.3 ps, 253.9 ps | own clock check |
-| Skew at SS, clk_dsp / clk_afe / clk_oam / clk_reg | at most 80 ps | 56.3 / 55.3 / 1.9 / 1.8 ps | own clock check |
-| Clock slew at registers, TT | at most 60 ps | 28.1 ps | sign-off clocks |
+| Throughput, delivered bits at the bring-up loading (workload) | at least 3,700 Mb/s | 3,705.8 Mb/s | 023, sign-off bench |
+| Latency, first ADC word to last FEC word | at most 1,250 cycles | 1,145 cycles | 023, sign-off bench |
+| Outline, `die_area_um2` (die 114.48 x 226.80 um), locked | at most 25,965 um2 | 25,964 um2 | 023, sign-off goals |
+| Setup, func, SS / TT / FF | 0 ps | +17.6 / +261.2 / +383.2 ps | 023, sign-off slack |
+| Hold, func, SS / TT / FF | 0 ps | +24.7 / +14.7 / +4.9 ps | 023, sign-off slack |
+| Setup, shift, SS / TT / FF | 0 ps | +6,820 / +7,112 / +7,270 ps | 023, sign-off slack |
+| Hold, shift, SS / TT / FF | 0 ps | +3.6 / +13.4 / +4.5 ps | 023, sign-off slack |
+| Insertion delay at SS, clk_dsp (latest, mean) | at most 350 ps | 317.7 ps, 288.6 ps | 023, own clock check |
+| Insertion delay at SS, clk_afe (latest, mean) | at most 350 ps | 301.3 ps, 253.8 ps | 023, own clock check |
+| Skew at SS, clk_dsp / clk_afe / clk_oam / clk_reg | at most 80 ps | 55.2 / 54.0 / 2.0 / 2.1 ps | 023, own clock check |
+| Clock slew at registers, TT | at most 60 ps | 28.3 ps | 023, sign-off clocks |
 | Scheduled offsets | early, at most 120 ps | none needed | signoff/offsets.tsv |
-| Hold buffers | under 10% of cell area | 6.66% | own cell check |
-| SLVT cells | at most 35% | 0.60% | own cell check |
-| Static IR drop, worst rail, each SRAM at 2.5 mW | at most 3% | 2.63% (VSS), 2.36% (VDD) | sign-off ir |
-| Routing, DRC, LVS | clean | 0 opens, 0 router and 0 deck violations, 0 LVS opens or shorts | sign-off routing, drc, lvs |
-| Scan chains | 16, each under 1,000 flops | 16, at most 748 flops, all shift | own scan check |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | sign-off mutants |
-| Coverage, lines and branches | 90% | 99.2%, 97.4% | sign-off coverage |
-| Gate-level runs, synthesized and final netlists | all pass | 24 of 24 items | sign-off gatesim |
-| Cells (planned size) | 52,000, corrected to 62,000 | 62,246 | sign-off size |
-| Cells, synthesized (locked ceiling `cells` 104,000) | at most 156,000, buffers and ties aside | 60,248 | sign-off size |
+| Hold buffers | under 10% of cell area | 4.29% (5,742 buffers) | 023, own cell check |
+| SLVT cells | at most 35% | 0.62% | 023, own cell check |
+| Static IR drop, worst rail, each SRAM at 2.5 mW | at most 3% | 2.63% (VSS), 2.36% (VDD) | 023, sign-off ir |
+| Routing, DRC, LVS | clean | 0 opens, 0 router and 0 deck violations, 0 LVS opens or shorts | 023, sign-off routing, drc, lvs |
+| Scan chains | 16, each under 1,000 flops | 16, at most 748 flops, all shift | 023, own scan check |
+| Hand-off views rebuilt equal to views/ | equal, Liberty within 1% | 5 of 5 equal | 023, sign-off rebuilt |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 023, sign-off mutants |
+| Coverage, lines and branches | 90% | 99.2%, 97.4% | 023, sign-off coverage |
+| Gate-level runs, synthesized and final netlists | all pass | 24 of 24 items | 023, sign-off gatesim |
+| Cells (planned size) | 52,000, corrected to 62,000 | 62,246 | 023, sign-off size |
+| Cells, synthesized (locked ceiling `cells` 104,000) | at most 156,000, buffers and ties aside | 60,248 | 023, sign-off size |
 
-The throughput of run 019 counts every bit delivered to the FEC decoder
+The throughput of run 023 counts every bit delivered to the FEC decoder
 between fec_last markers at the bring-up loading of 7 bits on every tone,
 right or wrong, so it is not an error-free rate. At the default carrier
 the tone SNR is about 18.1 dB (design review record, item M2), too low for
@@ -72,9 +74,9 @@ twice the requirements' estimate on purpose, because synthesis settings
 alone move a cell count by about half. It states no requirement of its
 own, and the planned size stays the specification's corrected 62,000.
 
-Power in the workload is 149.1 mW, 106.6 mW of it in the macros at their
-planned 2.5 mW each. The final database holds 73,903 standard cells in
-9,996 um2, 57.3% of the core.
+Power in the workload is 148.7 mW, 106.6 mW of it in the macros at their
+planned 2.5 mW each. The final database of run 023 holds 70,585 standard
+cells in 9,759 um2, 56.9% of the core.
 
 ## Building and testing
 
@@ -85,14 +87,21 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the model and unit tests (`make test`), the testbench with mutants on
 the RTL (`make bench`), the flow from synthesis through placement with the
 floorplan check (`make flow`), and the early sign-off of the placed database
-(`make early`). `make signoff` rebuilds every stage to GDS and the views,
-runs the sign-off command in full and then the project's own checks
-(`make signoff-scripts`), in one command; it runs outside CI. On a clean
-checkout of commit 3b73341 with an empty HOME it took 93 minutes on 8
-threads and ended in SIGNOFF PASS with every own check passing (run 020,
-runs/020_clean_checkout.rst); its figures lie within a few picoseconds of
-run 019's, since the build is not bit-identical. Build results go to
-`build/`.
+(`make early`). `make signoff` rebuilds every stage to GDS and the hand-off
+views, runs the sign-off command in full and then the project's own checks
+(`make signoff-scripts`) and the view checks (`make view-checks`), in one
+command; it runs outside CI. `make signoff SIGNOFF_FLAGS=--release` judges
+the release bars as well. Build results go to `build/`.
+
+`make handoff` builds the hand-off views from the final database into
+`build/handoff`: the GDS, the LEF abstract, Liberty at SS and FF (each
+written in a session of its own), the netlist, SPEF at both corners, the
+SDC of each mode and the offset table. The LEF, both Liberty models and
+both SDCs are committed under `views/`, and sign-off compares them with
+the ones just built. After a flow change, `make handoff update-views`
+copies the new ones there. `make worst-paths` and `make hold-buffers`
+report the final database's worst paths and its hold buffers by class
+(runs/worst_paths.rst, runs/hold_buffers.rst).
 
 ## Tools
 
@@ -103,50 +112,57 @@ with numpy and pytest, and the ASAP7 platform of OpenROAD-flow-scripts in
 
 ## Status
 
-The block is signed off: the full run of the `signoff` command on the
-final database and GDS (run 019) ended in SIGNOFF PASS, with 28 checks
-passed and 6 with nothing to judge (frozen, antenna, rebuilt, levels,
-faults, and the record, which that run wrote). The project's own checks
-(`make signoff-scripts`) passed on the same database: clocks in both
-modes at SS and FF, cells, scan shift and the four-state reset
-simulation. The figures above come from commit 2fc0f29 of the flow.
+The block is signed off and released as 1.0 (section below). The RTL is
+frozen: a later RTL change needs a reason from a report, a review or a
+failing test. The outline is a core of 110.16 x 222.48 um in a die of
+114.48 x 226.80 um (die_area_um2 25,964, a locked goal of at most
+25,965) at 53% starting utilization.
 
-The sign-off run left out, as its notes say: DRC ran on 56 of the die's
-276 windows (the default draw; four further draws of 56 windows also passed,
-runs/019_signoff_pass.rst), and markers in 18 rules that stock blocks break too are not
-judged; ASAP7 has no LVS deck, so metal and vias were traced to the cells'
-pins with no device extracted; the macros are black boxes, and their
-timing (typical view only), power and drop are estimates; the netlist
-comparison rests on random cycles for 3 of 31,437 points.
-
-The RTL is frozen: a later RTL change needs a reason from a report, a
-review or a failing test. The outline is a core of 110.16 x 222.48 um in
-a die of 114.48 x 226.80 um (die_area_um2 25,964) at 53% starting
-utilization (53.14% measured at the floorplan).
+The sign-off runs leave out, as their notes say: DRC runs on 56 of the
+die's 276 windows (the default draw; four further draws of 56 windows
+passed on run 019's GDS, runs/019_signoff_pass.rst), and markers in 18
+rules that stock blocks break too are not judged; ASAP7 has no LVS deck,
+so metal and vias are traced to the cells' pins with no device
+extracted; the macros are black boxes, and their timing (typical view
+only), power and drop are estimates; the netlist comparison rests on
+random cycles for 3 of 31,437 points; the equivalence and crossing
+checks compare functional mode only.
 
 Closed: the specification (doc/specification.rst, doc/interface.rst) and
 the review record (doc/design_review.rst); the bit-exact model and its
-tests; the RTL of every unit at TAPS = 33; the testbench's twelve runs
-with coverage, mutants and gate-level runs passing; constraints by mode;
-the flow from synthesis to GDS with the views; 16 stitched scan chains;
-the clock trees (clk_dsp trunk under a non-default rule on M6 and M7,
-tap trees balanced on global routes, clk_afe balanced with the gearbox,
-macro clocks on the register tree); hold in both modes at SS and FF;
-every check of the sign-off command; the project's own clock, cell, scan
-and four-state reset checks.
+tests; the RTL of every unit at TAPS = 33; the testbench's twelve runs,
+capture clocking among them, with coverage, mutants and gate-level runs
+passing; constraints by mode; the flow from synthesis to GDS; 16 scan
+chains, restitched along the clock tree; the clock trees (clk_dsp trunk
+under a non-default rule on M6 and M7, tap trees balanced on global
+routes, clk_afe balanced with the gearbox, macro clocks on the register
+tree, the shift-mode trees balanced at scan_clk); hold in both modes at
+SS and FF; the ECO stage with its retries; every check of the sign-off
+command, the planted faults of the project's own checks among them; the
+project's own clock, cell, scan and four-state reset checks; the
+hand-off views with their checks, and the integration notes
+(doc/integration.rst).
 
 Open, by class:
 
 - Performance: the tone SNR of the KK front end without upsampling is about
   18 dB (review item M2), which no change inside the requirements' sample
   rate removes. It stays a listed limit with no architecture change. The
-  throughput target is met in delivered bits at the bring-up loading, and
-  the error-free rate at the loading that the engine gives from the
-  measured SNR is not yet measured.
-- Flow: the ECO stage's retry of nets that its detailed router leaves
-  broken (DRT-0206) has not run since it was written, because no ECO
-  reroute was needed; it was built from the one failure seen.
-- Mutants: four survivors of the judged draw remain, each described in
-  doc/verification.rst with why no reachable state shows it.
+  throughput target is met in delivered bits at the bring-up loading, of
+  which 8.3% are wrong at the default carrier (section above).
+- Mutants: four survivors of the judged draw remain (D:2, D:7, D:90,
+  D:106), each described in doc/verification.rst with why no reachable
+  state shows it.
+- Flow: the flow is not bit-identical between a clean checkout and an
+  incremental build (the synthesized netlists of run 023 and run 024
+  differ), so the committed Liberty views hold only for the build they
+  came from; they are taken from the release build.
+- Margins: the worst hold slack is 3.6 to 4.9 ps at FF and in shift at SS
+  (run 023), set by clk_dsp skew between tap trees and by the balance of
+  the short trees at scan_clk (runs/worst_paths.rst).
 
 The design is flat, so flat timing across a hierarchy does not apply.
+
+## Release 1.0
+
+RELEASE_PLACEHOLDER
