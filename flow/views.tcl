@@ -95,13 +95,20 @@ if {$view in {func shift}} {
 # ----------------------------------------------------------------------------
 # Final timing of a mode at a corner
 # ----------------------------------------------------------------------------
-# The flow's last timing, one mode and one corner a session, on the SPEF of
-# the views. The worst setup and hold slack over every path group.
+# The flow's last timing of one mode at one corner, on the SPEF of the
+# views: the worst setup and hold slack over every path group. Both
+# corners are loaded while the SDC is read, as for the hand-off SDC, so
+# that each port delay counts from the same reference pin, the register
+# nearest the mean arrival at both corners. Read with one corner alone,
+# the SDC picks the register nearest that corner's mean, and a port path
+# into a chain head came out 3.4 ps apart from the hand-off SDC at SS.
 if {$view eq "timing"} {
   set mode   $::env(FLOW_MODE)
   set corner $::env(FLOW_CORNER)
-  read_checkpoint $build_dir/11_final.odb $corner
-  read_spef $views/dmtrx_$corner.spef
+  read_checkpoint $build_dir/11_final.odb {slow fast}
+  foreach spef_corner {slow fast} {
+    read_spef -corner $spef_corner $views/dmtrx_$spef_corner.spef
+  }
   set ::clock_tree_built 1
   read_constraints constraints/dmtrx_$mode.sdc
   set_propagated_clock [all_clocks]
@@ -113,7 +120,7 @@ if {$view eq "timing"} {
   puts $report [format "%-6s %10s  %s" check slack_ps endpoint]
   foreach {check delay} {setup max hold min} {
     set worst ""
-    foreach path [find_timing_paths -path_delay $delay -group_path_count 1] {
+    foreach path [find_timing_paths -corner $corner -path_delay $delay -group_path_count 1] {
       set slack [get_property $path slack]
       if {$worst eq "" || $slack < $worst} {
         set worst $slack
