@@ -183,3 +183,38 @@ about one BUFx2 for each, and setup on those endpoints must then be
 checked again. Note that the shift ECO session times with the kit's
 clock gate views and reads +10.1 ps, so it does not see the stage-6
 endpoints at all.
+
+6 Release database (run 024)
+----------------------------
+
+The same three sessions were run on the final database of the release
+build (run 024, a clean checkout of the flow of commit b5f12c6), with
+``make hold-buffers worst-paths ANALYSIS_FLOW=<the release build's
+build/flow>``. Their reports are committed as runs/024_worst_paths.txt,
+with each path's start, end, slack, depth, launch and capture arrival,
+skew, class and limit. The worst figures are listed below.
+
+==========================  ========  ==================================================
+Session                     Worst ps  Classes of the 20 worst endpoints
+==========================  ========  ==================================================
+setup, func, SS             +20.55    8 equalizer, 6 FFT rotator, 3 FFT butterfly,
+                                      3 loading engine
+hold, func, FF              +4.22     8 FFT delay line, 5 macro write, 3 FFT butterfly,
+                                      1 FFT twiddle, 1 macro read, 1 scan port, 1 KK
+hold, shift, FF             +4.22     12 register crossing, 5 FFT delay line,
+                                      1 macro write, 1 scan port, 1 KK
+==========================  ========  ==================================================
+
+The setup paths are the same kind as in run 019, now led by the
+equalizer's adder rows with their capture 31 to 34 ps early. The worst
+hold endpoint is still the stage-6 line tree against taps 2 and 3 (33 ps
+of skew on a 51 ps path). In shift mode the register port's crossing
+into clk_dsp (hold_wdata_q into access_wdata, 42 ps of skew from the
+clk_reg tree to tap 7) now fills most of the list at +7 ps, because the
+shift balance brings clk_reg to the clk_dsp mean and the tap-7 registers
+sit 40 ps after that mean. Balancing the short trees against the
+registers that they feed rather than against the whole clk_dsp mean
+would lift those paths. The shift ECO session now releases nothing
+further: it balances with scan_en released, but its hold repair still
+times with the kit's clock gate views, so the stage-6 endpoints stay the
+func session's to repair.
