@@ -214,7 +214,6 @@ clk_reg tree to tap 7) now fills most of the list at +7 ps, because the
 shift balance brings clk_reg to the clk_dsp mean and the tap-7 registers
 sit 40 ps after that mean. Balancing the short trees against the
 registers that they feed rather than against the whole clk_dsp mean
-would lift those paths. The shift ECO session now releases nothing
-further: it balances with scan_en released, but its hold repair still
-times with the kit's clock gate views, so the stage-6 endpoints stay the
-func session's to repair.
+would lift those paths. The shift ECO session balances with scan_en
+released, but its hold repair still times with the kit's clock gate
+views, so the stage-6 endpoints stay the func session's to repair.
