@@ -108,7 +108,7 @@ same delay.
 Register arrival is measured midway between early and late arrival, over
 the registers of each clock with the macros left out. Skew is the latest
 less the earliest register arrival of the clock. The following table gives
-the figures of the flow at commit 2fc0f29 (run 019) at three points: after
+the figures of the release build (run 024, flow of commit b5f12c6) at three points: after
 the tree stage's repair, with placement parasitics and clock wires
 estimated on M5; after the balance at global routing; and after detailed
 routing, extracted (``reports/clock_tree.txt``, ``groute_clocks.txt`` and
@@ -117,20 +117,20 @@ routing, extracted (``reports/clock_tree.txt``, ``groute_clocks.txt`` and
 =======  ======  =================  =================  =================
 Clock    Corner  Tree: mean / skew  Global route       Routed
 =======  ======  =================  =================  =================
-clk_dsp  SS      355.5 / 53.9       279.6 / 55.7       288.0 / 49.9
-clk_dsp  FF      239.4 / 51.0       165.1 / 33.0       181.1 / 30.3
-clk_afe  SS      349.8 / 58.4       267.7 / 59.1       253.9 / 55.3
-clk_afe  FF      208.5 / 39.5       159.0 / 40.7       150.8 / 37.9
-clk_oam  SS      178.3 / 1.4        181.7 / 2.5        153.0 / 1.9
-clk_reg  SS      138.8 / 1.0        142.7 / 3.1        132.8 / 1.8
+clk_dsp  SS      355.5 / 53.9       280.1 / 58.2       290.1 / 54.4
+clk_dsp  FF      239.4 / 51.2       165.3 / 32.9       182.3 / 30.3
+clk_afe  SS      350.0 / 59.0       270.3 / 60.0       255.2 / 55.9
+clk_afe  FF      208.5 / 39.9       161.9 / 41.7       152.4 / 38.6
+clk_oam  SS      178.3 / 1.4        175.0 / 2.5        157.1 / 1.8
+clk_reg  SS      138.8 / 1.0        142.6 / 2.6        126.2 / 2.2
 =======  ======  =================  =================  =================
 
 The clk_afe skew is set by its reset synchronizer, one buffer later than
 the other clk_afe registers behind its halfway buffer. The limits are
 350 ps of insertion delay at SS on clk_dsp and clk_afe and 80 ps of skew
 in every domain. The project's clock check, which counts the macro clock
-pins as well, reads 318.3 ps latest and 56.3 ps skew for clk_dsp and
-302.3 ps latest for clk_afe at SS on the final database.
+pins as well, reads 317.8 ps latest and 55.1 ps skew for clk_dsp and
+304.2 ps latest for clk_afe at SS on the final database of run 024.
 
 11.5 Scheduled offsets
 ----------------------
