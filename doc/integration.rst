@@ -12,8 +12,9 @@ the arithmetic in the functional specification. These notes give what the
 chip needs to place, clock, feed and route around the block.
 
 Every figure below names the run that gave it. The figures are those of
-the signed-off run 019 (sign-off command and the project's own checks on
-the same final database) unless a table says otherwise.
+run 024, the signed-off release build of the flow of commit b5f12c6, from
+the sign-off command and the project's own checks on the same final
+database, unless a table or sentence says otherwise.
 
 1 Block
 =======
@@ -29,14 +30,14 @@ in um from the south-west corner of the die.
 ==============================  ==========================  =========
 Figure                          Value                       Run
 ==============================  ==========================  =========
-die                             114.48 x 226.80 um          019
-die_area_um2                    25,964 (limit 25,965)       019
-core                            110.16 x 222.48 um          019
-margin, core to die             2.16 um on each side        019
-standard cells                  73,903 in 9,996 um2         019
-SRAM macros                     14, 4,058 um2               019
-signal routing layers           M2 to M7                    019
-supply mesh layers              M7 to M9                    019
+die                             114.48 x 226.80 um          024
+die_area_um2                    25,964 (limit 25,965)       024
+core                            110.16 x 222.48 um          024
+margin, core to die             2.16 um on each side        024
+standard cells                  70,587 in 9,759 um2         024
+SRAM macros                     14, 4,058 um2               024
+signal routing layers           M2 to M7                    024
+supply mesh layers              M7 to M9                    024
 ==============================  ==========================  =========
 
 The macros and their placement are given in the functional
@@ -70,7 +71,7 @@ group the first pin is on the lower of the group's two layers and the
 layers then alternate pin by pin. Within a bus, bit 0 is southmost on the
 west edge and westmost on the north edge. The groups are listed in the
 following table in order along each edge, with the centres of their first
-and last pins measured on the final database of run 019 (y from the south
+and last pins measured on the final database of run 024 (y from the south
 edge on the west side, x from the west edge on the north side).
 
 ======  ==============  ===================================================  =======  ========  ========  ========
@@ -101,7 +102,7 @@ edges carry no pins. VDD and VSS are pins on M9 (section 7).
 Every clock enters at the north centre and passes a clock mux just inside
 the edge, which selects scan_clk when scan_mode is 1. The clocks are
 listed in the following table, with the centre of each pin on the north
-edge in run 019.
+edge in run 024.
 
 =========  ========  =====  ============  ==========================================
 Clock      Pin x um  Layer  Frequency     Source and relation
@@ -124,29 +125,31 @@ left out, as the sign-off command measures it. The latest arrival and the
 skew are those of the project's clock check, which counts the macro clock
 pins as well. The port-register column gives the largest distance of a
 register on a port path from the mean, as the sign-off command measures
-it. The figures of run 019 are given in the following table, in ps.
+it. The figures of run 024 are given in the following table, in ps.
 
 =========  ======  ======  ======  ======  ==============
 Clock      Corner  Mean    Latest  Skew    Port registers
 =========  ======  ======  ======  ======  ==============
-clk_dsp    SS      288.0   318.3   56.3    15.6
-clk_dsp    TT      219.9   --      --      13.3
-clk_dsp    FF      181.1   198.3   33.6    12.7
-clk_afe    SS      253.9   302.3   55.3    6.9
-clk_afe    TT      187.5   --      --      5.8
-clk_afe    FF      150.8   183.4   37.9    5.3
-clk_oam    SS      153.0   153.8   1.9     1.1
-clk_oam    TT      106.2   --      --      1.1
-clk_oam    FF      80.5    81.3    1.9     1.1
-clk_reg    SS      132.8   133.7   1.8     0.9
-clk_reg    TT      92.8    --      --      0.9
-clk_reg    FF      70.2    71.2    1.6     0.9
+clk_dsp    SS      288.9   317.8   55.1    21.4
+clk_dsp    TT      220.3   --      --      14.8
+clk_dsp    FF      181.3   198.9   33.9    11.6
+clk_afe    SS      255.2   304.2   55.9    6.9
+clk_afe    TT      189.0   --      --      5.8
+clk_afe    FF      152.3   185.6   38.6    5.3
+clk_oam    SS      157.0   157.8   1.8     1.1
+clk_oam    TT      108.4   --      --      1.0
+clk_oam    FF      81.6    82.5    2.0     1.0
+clk_reg    SS      126.2   127.6   2.2     1.4
+clk_reg    TT      88.5    --      --      1.4
+clk_reg    FF      67.4    69.0    2.4     1.6
 =========  ======  ======  ======  ======  ==============
 
 The clock check runs at SS and FF only, so no latest arrival or skew is
 given at TT. The limits are 350 ps of insertion delay at SS on clk_dsp and
 clk_afe, as the AFE's word timing assumes, 80 ps of skew in every domain,
-and port registers within 5% of the period of the mean.
+and port registers within 5% of the period of the mean. The slew at the
+register clock pins is at most 28.3 ps at TT in run 024 (limit 60 ps), in
+both modes.
 
 3.3 Skew at the block pins
 --------------------------
@@ -173,10 +176,10 @@ from the clock pin. It takes as reference the register whose arrival is
 nearest that mean at every corner. An input budget of 3,200 ps on
 oam_ready thus lets the data reach the pin up to 3,200 ps after the clk_oam
 edge reaches the block's registers, which is the edge at the pin plus the
-mean of section 3.2 (153.0 ps at SS in run 019). Likewise the output
+mean of section 3.2 (157.0 ps at SS in run 024). Likewise the output
 budget of 360 ps on fec_data is the time that the chip may take from the
 pin to the setup of its capturing register, counted from the clk_dsp edge
-at the block's mean arrival (288.0 ps after the pin at SS in run 019).
+at the block's mean arrival (288.9 ps after the pin at SS in run 024).
 
 The chip tree should therefore take each block clock pin as a sink whose
 own insertion delay is the mean of section 3.2 at each corner. The skew
@@ -193,21 +196,28 @@ inputs.
 3.5 Insertion delay in shift mode
 ---------------------------------
 
-In shift mode scan_clk drives every tree through the clock muxes. The
-shift-mode budgets count from the mean arrival of scan_clk over all
-registers, which was 309.5 ps at SS, 234.9 ps at TT and 192.3 ps at FF in
-run 019, with the port registers up to 154.8 ps, 126.5 ps and 110.3 ps
-from that mean (limit 500 ps). The arrival through each tree is given in
-the following table, from the project's clock check of run 019, in ps.
+In shift mode scan_clk drives every tree through the clock muxes. Delay
+buffers at the scan_clk input of the clk_afe, clk_oam and clk_reg muxes
+balance those three trees against clk_dsp, and act in shift mode only
+(functional specification, section 11.7). The shift-mode budgets count
+from the mean arrival of scan_clk over all registers, which was 312.7 ps
+at SS, 237.0 ps at TT and 193.7 ps at FF in run 024, with the port
+registers up to 21.6 ps, 14.7 ps and 19.7 ps from that mean (limit
+500 ps). The arrival through each tree is given in the following table,
+from the project's clock check of run 024, in ps.
 
 =================  =========  ===========  =========  ===========
 Tree on scan_clk   SS mean    SS latest    FF mean    FF latest
 =================  =========  ===========  =========  ===========
-clk_dsp            311.8      342.1        194.0      211.2
-clk_afe            261.8      310.3        153.2      185.9
-clk_oam            176.0      176.7        93.0       93.8
-clk_reg            155.6      156.5        82.7       83.6
+clk_dsp            312.5      341.3        194.0      211.6
+clk_afe            317.7      366.7        184.9      218.2
+clk_oam            326.3      327.0        175.1      176.0
+clk_reg            328.9      330.3        179.8      181.4
 =================  =========  ===========  =========  ===========
+
+The skew within each tree is that of functional mode (section 3.2). Over
+all scan_clk registers it is 80.5 ps at SS in run 024, from the earliest
+clk_dsp registers to the clk_afe reset synchronizer.
 
 4 Port budgets
 ==============
@@ -239,7 +249,7 @@ The scan ports are held to a fifth of their chain's clock period in this
 mode. scan_mode and scan_en are held at 0. The reset inputs have no port
 budget (section 5). Every input is taken as driven by a
 BUFx4_ASAP7_75t_R and every output as loaded by 5 fF, in both modes. Every
-budget was met at SS, TT and FF in run 019.
+budget was met at SS, TT and FF in run 024.
 
 4.2 Shift mode
 --------------
@@ -255,7 +265,7 @@ reg_write, reg_addr, reg_wdata
 every output, scan_out included                     scan_clk   mean          --         2,000
 ==================================================  =========  ============  =========  ==========
 
-Every budget was met at SS, TT and FF in run 019.
+Every budget was met at SS, TT and FF in run 024.
 
 5 Resets
 ========
@@ -298,7 +308,7 @@ bounded to one period of that synchronizer's clock (10 ns of scan_clk in
 shift mode), with no hold check, so the chip needs no timing relation
 between a reset and any clock. The resets were tested at 30 ns, alone and
 together, by the testbench runs resets and crossing_resets, and by the
-four-state reset simulation, all of which passed in run 019.
+four-state reset simulation, all of which passed in run 024.
 
 6 Scan chains
 =============
@@ -309,9 +319,10 @@ at 100 MHz, and chain n shifts from scan_in[n] to scan_out[n]. Each scan
 flop passes its inverted output along the chain, so scan_out[n] is
 scan_in[n] delayed by the chain's length in scan_clk cycles, and inverted
 where the table gives an inversion of 1. The 14 reset synchronizer flops
-are on no chain. Both ends of every chain lie at the north edge beside the
-scan ports. The chains of run 019, from the project's scan check on the
-final netlist, are listed in the following table.
+are on no chain. Each chain is ordered along the clock tree of its domain
+(functional specification, section 11.6), and its ends are wired to its
+scan ports at the north edge. The chains of run 024, from the project's
+scan check on the final netlist, are listed in the following table.
 
 =========  =========  =======  ======  =========
 Chain      Clock      Ports    Flops   Inversion
@@ -335,7 +346,7 @@ Chain      Clock      Ports    Flops   Inversion
 =========  =========  =======  ======  =========
 
 The ports column gives the index n of scan_in[n] and scan_out[n]. The 16
-chains hold 9,905 flops. Every chain shifted correctly in run 019. The
+chains hold 9,905 flops. Every chain shifted correctly in run 024. The
 block is timed in two modes only, func and shift, so no capture mode has
 its own constraints.
 
@@ -350,7 +361,7 @@ corner and 0.63 V at the slow corner. The grid runs from the M1 and M2
 cell rails through straps on M3, M5 and M6 to a mesh on M7, M8 and M9.
 Widths and pitches are given in the functional specification, section 9.4.
 The block pins are the M9 straps, listed in the following table from the
-abstract of run 019.
+abstract of run 024.
 
 ======  =====  ======  ==========  ===========================  =================
 Net     Layer  Straps  Width um    x of the west edges um       y um
@@ -366,10 +377,10 @@ The grid is fed from a bump array on a 15 um grid centred on the die. A
 VDD bump stands where both grid indices are even and a VSS bump where both
 are odd, counted from the south-west grid point at (12.24, 8.40) um, which
 gives 32 VDD and 21 VSS bumps. Each bump lands a 12 um square pad on the M9
-straps of its net. The static drop of section 7.3 was computed with
-sources on every M9 strap that crosses a pad, at the pad centre and 4 um
-to either side (240 VDD and 147 VSS points). The chip's bumps above the
-block must follow this plan, or the drop must be computed again.
+straps of its net. The static drop of section 7.3 was computed in run 024
+with sources on every M9 strap that crosses a pad, at the pad centre and
+4 um to either side (240 VDD and 147 VSS points). The chip's bumps above
+the block must follow this plan, or the drop must be computed again.
 
 7.3 Static IR drop
 ------------------
@@ -378,7 +389,7 @@ The block's share of the chip's static drop budget is 3% of the supply on
 each rail, 21 mV at 0.7 V, measured from ideal sources at the feed points.
 Drops in the bumps, the package and the chip above M9 add to it. The drop
 at the power of the workload run (section 7.4), with each SRAM at 2.5 mW,
-is given in the following table for run 019.
+is given in the following table for run 024.
 
 =====  ==========  ======  =================================================
 Rail   Worst drop  Share   Worst point
@@ -393,16 +404,16 @@ VSS    18.4 mV     2.63%   u_fft.u_fft_dl64 at (109.28, 9.936) um
 Power is taken at the typical corner over the testbench's workload run,
 with the final netlist and extracted parasitics. The SRAM macros have a
 typical Liberty view only and are counted at that view's power plus
-2.5 mW each. The figures of run 019 are given in the following table.
+2.5 mW each. The figures of run 024 are given in the following table.
 
 ==============================  ==========
 Group                           Power mW
 ==============================  ==========
 SRAM macros (14)                106.6
-sequential cells                16.7
-combinational cells             15.1
+sequential cells                16.8
+combinational cells             14.6
 clock tree                      10.7
-total                           149.1
+total                           148.7
 of which leakage                1.9
 ==============================  ==========
 
@@ -429,14 +440,14 @@ An offset clocks a macro clock pin one or more tree levels earlier than
 the registers around it, to serve named paths. The offset table lists each
 one as the macro clock pin, the number of levels and the paths that it
 serves. The table is handed over empty, with its header only, because no
-path of the run 019 layout needed an offset, and the project's clock check
+path of the run 024 layout needed an offset, and the project's clock check
 found no scheduled offset on the final database.
 
 10 Estimates
 ============
 
 The following figures rest on estimates or on checks that covered part of
-the block, as the notes of the sign-off run 019 state:
+the block, as the notes of the sign-off run 024 state:
 
 * The SRAM macros have a typical timing view only, which serves both the
   slow and the fast corner with a 10% derate. The timing of every path
@@ -444,9 +455,10 @@ the block, as the notes of the sign-off run 019 state:
 * The macros' power is their typical Liberty power plus 2.5 mW each, so
   the power of section 7.4 and the drop of section 7.3 are estimates.
 * DRC ran on 56 of the die's 276 windows (the default draw). Four further
-  draws of 56 windows each also passed on the same GDS, and how many
-  windows the five draws cover together was not computed. Markers in 18
-  rules that stock blocks break too are not judged (91,169 in run 019).
+  draws of 56 windows each passed on the GDS of run 019, and none is
+  recorded for the GDS of run 024. How many windows the draws cover
+  together was not computed. Markers in 18 rules that stock blocks break
+  too are not judged (91,172 in run 024).
 * ASAP7 has no LVS deck. The metal and vias of the GDS were traced to the
   cells' pins, and no device was extracted.
 * The macros are black boxes in the GDS, taken as their LEF pins by DRC
@@ -468,7 +480,7 @@ The following items are open:
   end test (test_end_to_end_tone_snr), so the bring-up loading of 7 bits on
   every tone can not be decoded even on an ideal channel. No change inside
   the fixed sample rate removes it, and the architecture is kept. The
-  throughput of 3,705.8 Mb/s in run 019 counts the bits delivered at the
+  throughput of 3,705.8 Mb/s in run 024 counts the bits delivered at the
   bring-up loading, right or wrong, and is not an error-free rate. The bits
   per symbol that the loading engine gives from the measured SNR, and the
   error-free rate at that loading, have not been measured.
@@ -478,9 +490,9 @@ The following items are open:
 * ECO retry. The ECO stage's retry of nets that the detailed router leaves
   broken has not run since it was written, because no ECO reroute was
   needed.
-* Mutants. Four mutants of the judged draw survive the testbench in run
-  019. Each is described in the top-level verification document, section
-  3.2, with why no reachable state shows it.
+* Mutants. Four mutants of the judged draw survive the testbench in
+  run 024. Each is described in the top-level verification document,
+  section 3.2, with why no reachable state shows it.
 * Scan clock in the testbench. No testbench run toggles scan_clk. Shift
   through every chain is covered by the project's scan check on the final
   netlist.
