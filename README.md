@@ -13,49 +13,52 @@ at a symbol boundary. The block is one hardened level, `dmtrx`, on ASAP7 at
 
 ![Routed dmtrx](runs/routed.png)
 
-The picture shows the routed block of run 023 (110 x 222 um core), drawn
+The picture shows the routed block of run 024, the release build (110 x 222 um core), drawn
 by `make routed-picture`: the macros, outlined, at the north edge, along
 the east edge, in the middle and in the south-east, and the signal wires
 on M2 to M4 in shades of blue, M5 in green, M6 in yellow and M7 in red.
 
 ## Targets and results
 
-The figures below come from the full run of the `signoff` command on
-the final database and GDS of run 023 (flow scripts of commit b5f12c6,
-verdict lines in runs/023_shift_balance_chains.rst, figures in
-runs/signoff.csv), from the project's own checks on the same database
-(`make signoff-scripts`, `make view-checks`), and from the bench on the
-RTL. Figures that rest on the macros' typical-only views are estimates.
-Slack is the worst over all paths of the mode; every total negative
-slack is 0.
+The figures below come from the release build, run 024: a clean checkout
+of commit b5f12c6 built with `make signoff`, its views stage run again
+at commit 8ec7fd8, judged by the
+`signoff` command with `--record` (verdict lines in
+runs/024_release.rst, figures in runs/signoff.csv) and then with
+`--release` at the release commit, by the project's own checks on the
+same database (`make signoff-scripts`, `make view-checks`), and by the
+bench on the RTL. Figures that rest on the macros' typical-only views
+are estimates. Slack is the worst over all paths of the mode; every
+total negative slack is 0.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, delivered bits at the bring-up loading (workload) | at least 3,700 Mb/s | 3,705.8 Mb/s | 023, sign-off bench |
-| Latency, first ADC word to last FEC word | at most 1,250 cycles | 1,145 cycles | 023, sign-off bench |
-| Outline, `die_area_um2` (die 114.48 x 226.80 um), locked | at most 25,965 um2 | 25,964 um2 | 023, sign-off goals |
-| Setup, func, SS / TT / FF | 0 ps | +17.6 / +261.2 / +383.2 ps | 023, sign-off slack |
-| Hold, func, SS / TT / FF | 0 ps | +24.7 / +14.7 / +4.9 ps | 023, sign-off slack |
-| Setup, shift, SS / TT / FF | 0 ps | +6,820 / +7,112 / +7,270 ps | 023, sign-off slack |
-| Hold, shift, SS / TT / FF | 0 ps | +3.6 / +13.4 / +4.5 ps | 023, sign-off slack |
-| Insertion delay at SS, clk_dsp (latest, mean) | at most 350 ps | 317.7 ps, 288.6 ps | 023, own clock check |
-| Insertion delay at SS, clk_afe (latest, mean) | at most 350 ps | 301.3 ps, 253.8 ps | 023, own clock check |
-| Skew at SS, clk_dsp / clk_afe / clk_oam / clk_reg | at most 80 ps | 55.2 / 54.0 / 2.0 / 2.1 ps | 023, own clock check |
-| Clock slew at registers, TT | at most 60 ps | 28.3 ps | 023, sign-off clocks |
+| Throughput, delivered bits at the bring-up loading (workload) | at least 3,700 Mb/s | 3,705.8 Mb/s | 024, sign-off bench |
+| Latency, first ADC word to last FEC word | at most 1,250 cycles | 1,145 cycles | 024, sign-off bench |
+| Outline, `die_area_um2` (die 114.48 x 226.80 um), locked | at most 25,965 um2 | 25,964 um2 | 024, sign-off goals |
+| Setup, func, SS / TT / FF | 0 ps | +20.6 / +261.0 / +366.5 ps | 024, sign-off slack |
+| Hold, func, SS / TT / FF | 0 ps | +23.7 / +13.7 / +4.2 ps | 024, sign-off slack |
+| Setup, shift, SS / TT / FF | 0 ps | +6,822 / +7,114 / +7,273 ps | 024, sign-off slack |
+| Hold, shift, SS / TT / FF | 0 ps | +5.2 / +13.0 / +4.2 ps | 024, sign-off slack |
+| Insertion delay at SS, clk_dsp (latest, mean) | at most 350 ps | 317.8 ps, 289.0 ps | 024, own clock check |
+| Insertion delay at SS, clk_afe (latest, mean) | at most 350 ps | 304.2 ps, 255.2 ps | 024, own clock check |
+| Skew at SS, clk_dsp / clk_afe / clk_oam / clk_reg | at most 80 ps | 55.1 / 55.9 / 1.8 / 2.2 ps | 024, own clock check |
+| Clock slew at registers, TT | at most 60 ps | 28.3 ps | 024, sign-off clocks |
 | Scheduled offsets | early, at most 120 ps | none needed | signoff/offsets.tsv |
-| Hold buffers | under 10% of cell area | 4.29% (5,742 buffers) | 023, own cell check |
-| SLVT cells | at most 35% | 0.62% | 023, own cell check |
-| Static IR drop, worst rail, each SRAM at 2.5 mW | at most 3% | 2.63% (VSS), 2.36% (VDD) | 023, sign-off ir |
-| Routing, DRC, LVS | clean | 0 opens, 0 router and 0 deck violations, 0 LVS opens or shorts | 023, sign-off routing, drc, lvs |
-| Scan chains | 16, each under 1,000 flops | 16, at most 748 flops, all shift | 023, own scan check |
-| Hand-off views rebuilt equal to views/ | equal, Liberty within 1% | 5 of 5 equal | 023, sign-off rebuilt |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 023, sign-off mutants |
-| Coverage, lines and branches | 90% | 99.2%, 97.4% | 023, sign-off coverage |
-| Gate-level runs, synthesized and final netlists | all pass | 24 of 24 items | 023, sign-off gatesim |
-| Cells (planned size) | 52,000, corrected to 62,000 | 62,246 | 023, sign-off size |
-| Cells, synthesized (locked ceiling `cells` 104,000) | at most 156,000, buffers and ties aside | 60,248 | 023, sign-off size |
+| Hold buffers | under 10% of cell area | 4.29% (5,742 buffers) | 024, own cell check |
+| SLVT cells | at most 35% | 0.58% | 024, own cell check |
+| Static IR drop, worst rail, each SRAM at 2.5 mW | at most 3% | 2.63% (VSS), 2.36% (VDD) | 024, sign-off ir |
+| Routing, DRC, LVS | clean | 0 opens, 0 router and 0 deck violations, 0 LVS opens or shorts | 024, sign-off routing, drc, lvs |
+| Scan chains | 16, each under 1,000 flops | 16, at most 748 flops, all shift | 024, own scan check |
+| Hand-off views rebuilt equal to views/ | equal, Liberty within 1% | 5 of 5 equal | 024, sign-off rebuilt |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 024, sign-off mutants |
+| Coverage, lines and branches | 90% | 99.2%, 97.4% | 024, sign-off coverage |
+| Gate-level runs, synthesized and final netlists | all pass | 24 of 24 items | 024, sign-off gatesim |
+| Planted faults of the own checks | all caught | 5 of 5 at release | 024, sign-off faults |
+| Cells (planned size) | 52,000, corrected to 62,000 | 62,246 | 024, sign-off size |
+| Cells, synthesized (locked ceiling `cells` 104,000) | at most 156,000, buffers and ties aside | 60,248 | 024, sign-off size |
 
-The throughput of run 023 counts every bit delivered to the FEC decoder
+The throughput of run 024 counts every bit delivered to the FEC decoder
 between fec_last markers at the bring-up loading of 7 bits on every tone,
 right or wrong, so it is not an error-free rate. At the default carrier
 the tone SNR is about 18.1 dB (design review record, item M2), too low for
@@ -75,7 +78,7 @@ alone move a cell count by about half. It states no requirement of its
 own, and the planned size stays the specification's corrected 62,000.
 
 Power in the workload is 148.7 mW, 106.6 mW of it in the macros at their
-planned 2.5 mW each. The final database of run 023 holds 70,585 standard
+planned 2.5 mW each. The final database of run 024 holds 70,587 standard
 cells in 9,759 um2, 56.9% of the core.
 
 ## Building and testing
@@ -155,14 +158,48 @@ Open, by class:
   state shows it.
 - Flow: the flow is not bit-identical between a clean checkout and an
   incremental build (the synthesized netlists of run 023 and run 024
-  differ), so the committed Liberty views hold only for the build they
-  came from; they are taken from the release build.
-- Margins: the worst hold slack is 3.6 to 4.9 ps at FF and in shift at SS
-  (run 023), set by clk_dsp skew between tap trees and by the balance of
-  the short trees at scan_clk (runs/worst_paths.rst).
+  differ in their text, and the Liberty views by up to 5% on some
+  arcs), so the committed views hold only for the build they came from;
+  they are taken from the release build.
+- Margins: the worst hold slack is 4.2 ps at FF in both modes and 5.2 ps
+  in shift at SS (run 024), set by clk_dsp skew between tap trees and by
+  the balance of the short trees at scan_clk against the clk_dsp mean
+  (runs/worst_paths.rst, section 6).
 
 The design is flat, so flat timing across a hierarchy does not apply.
 
 ## Release 1.0
 
-RELEASE_PLACEHOLDER
+Release 1.0 is commit 47e40fd. Its build is run 024
+(runs/024_release.rst): a clone of commit b5f12c6, outside the working
+build and with an empty HOME, built by `make signoff` in 81 minutes on 8
+threads; the views stage was run again at commit 8ec7fd8, which changed
+that stage's final timing report, and the clone was then brought to the release commit,
+which differs from it only in views/, runs/ and documents. There
+`make signoff SIGNOFF_FLAGS=--release` found every stage up to date and
+ended as follows:
+
+    PASS  faults       5 of 5 items passed, 230 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS dmtrx: 31 passed; not applicable: frozen, antenna, levels
+
+The project's own checks then passed (clocks in both modes at SS and FF,
+cells, scan, reset), and so did the six view checks; the command took
+1,532 s (26 minutes) in all.
+
+The targets table above gives every figure of the release with its run.
+What is closed and what is open is listed under Status.
+
+Every view is rebuilt from a clean checkout by:
+
+    make handoff        # GDS, LEF, Liberty SS and FF, netlist, SPEF SS and FF, SDC per mode, offset table
+    make view-checks    # the hand-off SDC, pins and abstract against the flow and the RTL
+
+into `build/handoff`, after the flow stages that `make handoff` runs
+itself. `make signoff` does both and judges the result. The LEF, Liberty
+and SDC views committed under `views/` are those of run 024, and sign-off
+compares them with the ones just built. Because the flow is not
+bit-identical between builds, a new build's Liberty can differ from them
+by more than 1% on some arcs; `make update-views` then takes the new
+ones, and the record is written again with `signoff run --record`.
+Integration reads doc/integration.rst with them.
