@@ -270,7 +270,15 @@ set removed 1
 while {$removed} {
   set removed 0
   set kept {}
-  foreach buffer [lsort -unique $hop_buffers] {
+  # in name order: OpenDB reuses the slots of destroyed cells, so an order
+  # that followed the handles' memory addresses would change the order of
+  # the cells created after them from run to run
+  set by_name [dict create]
+  foreach buffer $hop_buffers {
+    dict set by_name [$buffer getName] $buffer
+  }
+  foreach name [lsort [dict keys $by_name]] {
+    set buffer [dict get $by_name $name]
     set out [[$buffer findITerm Y] getNet]
     set loads [llength [lmap iterm [$out getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
     if {$loads == 0 && [llength [$out getBTerms]] == 0} {

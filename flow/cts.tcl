@@ -149,7 +149,9 @@ foreach net $tap_nets {
     }
   }
 }
-set clock_nets [lsort -unique [concat $clock_nets $gated_nets]]
+# By name: a list of OpenDB handles sorts by memory address, which would
+# hand the tree builder its nets in an order that changes from run to run.
+set clock_nets [lsort -unique [lmap net [concat $clock_nets $gated_nets] {$net getName}]]
 
 detailed_placement
 estimate_parasitics -placement
@@ -159,7 +161,7 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # One buffer size throughout keeps the level delays alike across bands.
 # The builder's own rules stay off, since the trunk carries its own.
-clock_tree_synthesis -clk_nets [lmap net $clock_nets {$net getName}] \
+clock_tree_synthesis -clk_nets $clock_nets \
   -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
   -sink_clustering_enable -apply_ndr none -repair_clock_nets
 

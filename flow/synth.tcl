@@ -79,7 +79,15 @@ flatten
 opt -full -purge
 
 # Flops are named after the register they hold.
+#
+# splitnets keeps the new one-bit wires in a map ordered by the memory
+# address of the wire that they came from, so the module's order of wires
+# (and, through opt_clean and rename, of cells) followed the heap: two runs
+# on one machine handed ABC its netlist in different orders and got
+# different mappings. Writing the design with -sort puts wires and cells in
+# name order in place, and every later pass starts from that order.
 splitnets
+tee -q write_rtlil -sort /dev/null
 yosys rename -wire t:*DFF*
 opt_clean -purge
 
@@ -88,6 +96,7 @@ opt
 abc -D $abc_target {*}$abc_liberty {*}$dont_use_args
 setundef -zero
 splitnets
+tee -q write_rtlil -sort /dev/null
 opt_clean -purge
 hilomap -singleton -hicell $tie_high H -locell $tie_low L
 insbuf -buf BUFx2_ASAP7_75t_L A Y
