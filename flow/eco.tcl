@@ -148,7 +148,7 @@ foreach inst [$block getInsts] {
 proc nets_around {inst} {
   set box [$inst getBBox]
   set reach [expr {[$::block getDbUnitsPerMicron]}]
-  set found {}
+  set found [dict create]
   foreach other [$::block getInsts] {
     set other_box [$other getBBox]
     if {[$other_box xMin] > [$box xMax] + $reach || [$other_box xMax] < [$box xMin] - $reach} continue
@@ -156,16 +156,29 @@ proc nets_around {inst} {
     foreach iterm [$other getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-        lappend found $net
+        dict set found [$net getName] $net
       }
     }
   }
-  lsort -unique $found
+  return $found
 }
 
-if {[info exists ::env(FLOW_ECO_REROUTE)] && [string trim $::env(FLOW_ECO_REROUTE)] ne ""} {
-  foreach name $::env(FLOW_ECO_REROUTE) {
-    if {[regexp {^pin:(.*)/([^/]+)$} $name -> inst_name pin_name]} {
+# The names come one a line from the file that eco_func.sh writes, exactly
+# as the router printed them. A line is never parsed as a Tcl list, which
+# would take the backslashes out of a bus-bit name such as
+# u_tone.tap_low_q\[38\]$_DFF_P_ and so miss the database's instance.
+if {[info exists ::env(FLOW_ECO_REROUTE_FILE)] && $::env(FLOW_ECO_REROUTE_FILE) ne ""} {
+  set handle [open $::env(FLOW_ECO_REROUTE_FILE)]
+  set requested [split [string trimright [read $handle] "\n"] "\n"]
+  close $handle
+  set count 0
+  foreach name $requested {
+    set name [string trim $name]
+    if {$name eq ""} continue
+    incr count
+    if {[string match pin:* $name]} {
+      set pin_name [string range $name [expr {[string last / $name] + 1}] end]
+      set inst_name [string range $name 4 [expr {[string last / $name] - 1}]]
       set inst [$block findInst $inst_name]
       if {$inst eq "NULL"} {
         error "ECO: no instance $inst_name to route again"
@@ -173,19 +186,21 @@ if {[info exists ::env(FLOW_ECO_REROUTE)] && [string trim $::env(FLOW_ECO_REROUT
       if {[$inst findITerm $pin_name] eq "NULL"} {
         error "ECO: no pin $inst_name/$pin_name"
       }
-      foreach net [nets_around $inst] {
-        dict set touched [$net getName] $net
-      }
-      continue
+      set around [nets_around $inst]
+      puts "ECO $mode: pin $inst_name/$pin_name: [dict size $around] nets of the cells within 1 um routed again"
+      set touched [dict merge $touched $around]
     } else {
       set net [$block findNet $name]
       if {$net eq "NULL"} {
         error "ECO: no net $name to route again"
       }
+      puts "ECO $mode: net $name routed again"
+      dict set touched [$net getName] $net
     }
-    dict set touched [$net getName] $net
   }
-  puts "ECO $mode: routed again after a first attempt: $::env(FLOW_ECO_REROUTE)"
+  if {$count > 0} {
+    puts "ECO $mode: routed again on request ($count names from $::env(FLOW_ECO_REROUTE_FILE))"
+  }
 }
 dict for {name net} $touched {
   set wire [$net getWire]

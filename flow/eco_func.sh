@@ -8,31 +8,52 @@
 # does not have access point"). The session then runs again from the same
 # start, with those nets' wires taken off as well, at most three times in
 # all. Each attempt's log is kept as 10_eco_attemptN.log.
+#
+# The names go to eco.tcl in a file, one a line, exactly as the router
+# printed them: a register of a vector is named like
+# u_tone.tap_low_q\[38\]$_DFF_P_, and the backslashes are part of the
+# database's name, so the names never pass through a shell word or a Tcl
+# list on the way. FLOW_ECO_REROUTE_START names a file of the same form
+# whose names are routed again from the first attempt on.
 set -eo pipefail
+export LC_ALL=C
 
 openroad_command=("$@")
-log_dir=${FLOW_BUILD:-build/flow}/logs
-reroute=""
+build=${FLOW_BUILD:-build/flow}
+log_dir=$build/logs
+reroute=$build/10_eco_reroute.txt
+found=$build/10_eco_reroute_found.txt
+
+: > "$reroute"
+if [ -n "${FLOW_ECO_REROUTE_START:-}" ]; then
+  grep -v '^[[:space:]]*$' "$FLOW_ECO_REROUTE_START" | sort -u > "$reroute"
+fi
 
 for attempt in 1 2 3; do
   status=0
-  FLOW_ECO_MODE=func FLOW_ECO_REROUTE="$reroute" "${openroad_command[@]}" flow/eco.tcl \
-    > "$log_dir/10_eco_attempt$attempt.log" 2>&1 || status=$?
-  cat "$log_dir/10_eco_attempt$attempt.log"
+  log=$log_dir/10_eco_attempt$attempt.log
+  FLOW_ECO_MODE=func FLOW_ECO_REROUTE_FILE="$reroute" "${openroad_command[@]}" flow/eco.tcl \
+    > "$log" 2>&1 || status=$?
+  cat "$log"
   if [ "$status" -eq 0 ]; then
     exit 0
   fi
 
-  nets=$(grep -h '^Error: checkConnectivity break' "$log_dir/10_eco_attempt$attempt.log" | awk '{print $NF}' || true)
-  pins=$(grep -h 'ERROR DRT-1231\] Pin .* does not have access point' "$log_dir/10_eco_attempt$attempt.log" \
-         | sed 's/.*\] Pin \(.*\) does not have access point.*/pin:\1/' || true)
-  found=$(printf '%s\n' $nets $pins | sort -u | tr '\n' ' ')
-  if [ -z "${found// /}" ]; then
-    echo "eco_func.sh: attempt $attempt failed with no net to route again" >&2
+  # what stopped the attempt, as the tools printed it
+  echo "eco_func.sh: attempt $attempt stopped (exit $status) on:" >&2
+  grep -E '^Error|\[ERROR' "$log" | head -20 | sed 's/^/  /' >&2 || echo "  no error line in $log" >&2
+
+  {
+    sed -n 's/.*checkConnectivity break.*[[:space:],]\([^[:space:],]\{1,\}\)[[:space:]]*$/\1/p' "$log"
+    sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/pin:\1/p' "$log"
+  } | sed 's/[[:space:]]*$//' | sort -u > "$found"
+  if [ ! -s "$found" ] || [ -z "$(comm -13 "$reroute" "$found")" ]; then
+    echo "eco_func.sh: attempt $attempt failed with no new net or pin to route again" >&2
     exit 1
   fi
-  reroute=$(printf '%s\n' $reroute $found | sort -u | tr '\n' ' ')
-  echo "eco_func.sh: attempt $attempt stopped, routing again: $reroute" >&2
+  sort -u "$reroute" "$found" -o "$reroute"
+  echo "eco_func.sh: routing again:" >&2
+  sed 's/^/  /' "$reroute" >&2
 done
 echo "eco_func.sh: three attempts failed" >&2
 exit 1
