@@ -446,8 +446,10 @@ repair_design
 repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 15 -max_buffer_percent 20 -verbose
 
+# No optimize_mirroring: in this OpenROAD build it flips a few different
+# cells from run to run (6 after placement, 2 hold buffers after the tree
+# in two builds of one netlist), so no later stage would repeat.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 check_supplies
 estimate_parasitics -placement

@@ -42,8 +42,10 @@ repair_tie_fanout -separation 2 [get_lib_pins */$tie_low/L]
 repair_tie_fanout -separation 2 [get_lib_pins */$tie_high/H]
 
 set_placement_padding -global -left 0 -right 0
+# No optimize_mirroring: in this OpenROAD build it flips a few different
+# cells from run to run (6 after placement, 2 hold buffers after the tree
+# in two builds of one netlist), so no later stage would repeat.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 check_supplies
 estimate_parasitics -placement
