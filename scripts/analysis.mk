@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# analysis.mk : worst paths and hold buffers of a routed database
+# analysis.mk : analyses of a routed database and of two builds
 # ----------------------------------------------------------------------------
 # The database, its parasitics and logs default to the flow's own. No
 # target depends on them, so that an analysis never starts a flow stage.
@@ -35,3 +35,11 @@ worst-paths:
 
 hold-buffers:
 	$(call analysis_session,hold_buffers,$(ANALYSIS_OPENROAD) scripts/hold_buffers.tcl)
+
+# Stage-by-stage comparison of this build with another one, e.g.
+# make compare-builds OTHER=../other-clone/build
+.PHONY: compare-builds
+
+compare-builds:
+	@test -n "$(OTHER)" || { echo "compare-builds: name the other build folder with OTHER="; exit 1; }
+	python3 scripts/compare_builds.py build $(OTHER)
