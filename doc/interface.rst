@@ -167,39 +167,39 @@ The registers are listed in the following table. Each is reset by rst_dsp_n
 to the value shown. RW registers read back as written, with unused bits at
 0.
 
-========  ==================  ====  ===========  =====================================================
-Address   Name                Type  Reset        Fields
-========  ==================  ====  ===========  =====================================================
-0x0000    ID                  RO    0x444D5452   block identifier
-0x0004    STATUS              RO    --           see 2.2
-0x0008    IRQ_STATUS          W1C   0            see 2.3
-0x000C    IRQ_ENABLE          RW    0            bits 5:0 enable the IRQ_STATUS bits
-0x0010    SAMPLE_OFFSET       RW    0            bits 9:0 sample offset, 0 to 543
-0x0014    SYMBOL_COUNT        RW    0            bits 15:0 gearbox symbol number (see 2.7)
-0x0018    SWAP_LEAD           RW    64           bits 15:0 lead L in symbols
-0x001C    SWAP_MARGIN         RW    16           bits 15:0 margin M in symbols
-0x0020    LMS_CONTROL         RW    0x0000010C   bits 4:0 MU_SHIFT, bit 8 LMS_ENABLE
-0x0024    SNR_CONTROL         RW    0x00000104   bits 3:0 WINDOW_LOG2, bit 8 SNR_ENABLE
-0x0028    BIT_TARGET          RW    1792         bits 10:0 bit target, at most 1792
-0x002C    ENERGY_BUDGET       RW    0xFFFFFFFF   bits 31:0 energy budget
-0x0030    GAP_LOG2            RW    0x0000_0300  bits 15:0 log2 of the SNR gap, Q8.8
-0x0034    CARRIER_PHASE       RW    0            bits 15:0 carrier phase, 2^-16 turn
-0x0038    CARRIER_LEVEL       RW    0            bits 13:0 carrier level, unsigned
-0x003C    TRAINING_SYMBOLS    RW    0            bits 15:0 training symbols after restart
-0x0040    ENGINE_CONTROL      WO    --           bit 0 START
-0x0044    EVENT_COUNTS        RO    0            see 2.5
-0x0048    SWAP_SYMBOL         RO    0            bits 15:0 S of the last message
-0x004C    RETRY_LIMIT         RW    3            bits 3:0 resends before a message is abandoned
-0x0050    DATA_HIGH           RW    0            upper half of a 64-bit memory word
-0x1000    LOAD_ACTIVE[256]    RW    bring-up     active loading table, see 2.6
-0x1400    LOAD_SHADOW[256]    RW    bring-up     shadow loading table
-0x1800    LIMITS[256]         RW    0x7FFF0400   bits 15:0 update limit, bits 31:16 tap bound
-0x1C00    SNR[256]            RO    0            bits 15:0 snapshot, log2 ratio in Q8.8
-0x2000    INCREMENT[256]      RO    --           bits 15:0 incremental energy, Q8.8 log2
-0x2400    TAP[256]            RW    see 2.6      64-bit: I in 31:0, Q in 63:32
-0x2800    ERROR_POWER[256]    RO    0            64-bit error power sum
-0x2C00    DECISION_POWER[256] RO    0            64-bit decision power sum
-========  ==================  ====  ===========  =====================================================
+========  ====================  ====  ===========  =====================================================
+Address   Name                  Type  Reset        Fields
+========  ====================  ====  ===========  =====================================================
+0x0000    ID                    RO    0x444D5452   block identifier
+0x0004    STATUS                RO    --           see 2.2
+0x0008    IRQ_STATUS            W1C   0            see 2.3
+0x000C    IRQ_ENABLE            RW    0            bits 5:0 enable the IRQ_STATUS bits
+0x0010    SAMPLE_OFFSET         RW    0            bits 9:0 sample offset, 0 to 543
+0x0014    SYMBOL_COUNT          RW    0            bits 15:0 gearbox symbol number (see 2.7)
+0x0018    SWAP_LEAD             RW    64           bits 15:0 lead L in symbols
+0x001C    SWAP_MARGIN           RW    16           bits 15:0 margin M in symbols
+0x0020    LMS_CONTROL           RW    0x0000010C   bits 4:0 MU_SHIFT, bit 8 LMS_ENABLE
+0x0024    SNR_CONTROL           RW    0x00000104   bits 3:0 WINDOW_LOG2, bit 8 SNR_ENABLE
+0x0028    BIT_TARGET            RW    1792         bits 10:0 bit target, at most 1792
+0x002C    ENERGY_BUDGET         RW    0xFFFFFFFF   bits 31:0 energy budget
+0x0030    GAP_LOG2              RW    0x0000_0300  bits 15:0 log2 of the SNR gap, Q8.8
+0x0034    CARRIER_PHASE         RW    0            bits 15:0 carrier phase, 2^-16 turn
+0x0038    CARRIER_LEVEL         RW    0            bits 13:0 carrier level, unsigned
+0x003C    TRAINING_SYMBOLS      RW    0            bits 15:0 training symbols after restart
+0x0040    ENGINE_CONTROL        WO    --           bit 0 START
+0x0044    EVENT_COUNTS          RO    0            see 2.5
+0x0048    SWAP_SYMBOL           RO    0            bits 15:0 S of the last message
+0x004C    RETRY_LIMIT           RW    3            bits 3:0 resends before a message is abandoned
+0x0050    DATA_HIGH             RW    0            upper half of a 64-bit memory word
+0x1000    LOAD_ACTIVE[256]      RW    bring-up     active loading table, see 2.6
+0x1400    LOAD_SHADOW[256]      RW    bring-up     shadow loading table
+0x1800    LIMITS[256]           RW    0x7FFF0400   bits 15:0 update limit, bits 31:16 tap bound
+0x1C00    SNR[256]              RO    0            bits 15:0 snapshot, log2 ratio in Q8.8
+0x2000    INCREMENT[256]        RO    --           bits 15:0 incremental energy, Q8.8 log2
+0x2400    TAP[256]              RW    see 2.6      64-bit: I in 31:0, Q in 63:32
+0x2800    ERROR_POWER[256]      RO    0            64-bit error power sum
+0x2C00    DECISION_POWER[256]   RO    0            64-bit decision power sum
+========  ====================  ====  ===========  =====================================================
 
 A memory window holds one word per tone, tone k at base + 4k. A read of a
 64-bit word returns bits 31:0 and loads bits 63:32 into DATA_HIGH. A write of
