@@ -54,7 +54,11 @@ timing_table $build_dir/reports/eco_${mode}_before.txt "Routed timing in $mode m
 
 set setup_before [worst max]
 set hold_before  [worst min]
-if {$setup_before >= 0 && $hold_before >= 0 && [llength [unrouted]] == 0} {
+set limits_before 0
+if {$mode eq "func"} {
+  set limits_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+if {$setup_before >= 0 && $hold_before >= 0 && $limits_before == 0 && [llength [unrouted]] == 0} {
   puts "no violation in $mode mode and no net to route, nothing to change"
   write_db $build_dir/$done.odb
   exit
@@ -99,6 +103,15 @@ if {$hold_now < 0} {
 }
 if {$mode eq "func" && [worst max] < 0} {
   repair_timing -setup -repair_tns 100 -verbose
+}
+
+# The repair at global routing saw estimated wires only. A chain's tail
+# flop 98 um from its scan-out buffer came out of detailed routing at
+# 336 ps of slew against the 320 ps limit, so the func session repairs
+# slew and capacitance again on the extracted routes when either fails.
+if {$mode eq "func" && $limits_before > 0} {
+  report_check_types -max_slew -max_capacitance -violators -digits 1
+  repair_design -verbose
 }
 
 # Cells that were there before stay in place while the new ones are
@@ -262,3 +275,8 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/10_eco.spef
 }
 timing_table $build_dir/reports/eco_after.txt "Timing in func mode after the ECO, extracted"
+set limits_after [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {$limits_after > 0} {
+  report_check_types -max_slew -max_capacitance -violators -digits 1
+  error "ECO: $limits_after pins over their slew or capacitance limit after the ECO"
+}
