@@ -12,8 +12,8 @@ the arithmetic in the functional specification. These notes give what the
 chip needs to place, clock, feed and route around the block.
 
 Every figure below names the run that gave it. The figures are those of
-run 024, the signed-off release build of the flow of commit b5f12c6, from
-the sign-off command and the project's own checks on the same final
+run 025, the signed-off release 1.0.1 build of the flow of commit 6755acd,
+from the sign-off command and the project's own checks on the same final
 database, unless a table or sentence says otherwise.
 
 1 Block
@@ -30,14 +30,14 @@ in um from the south-west corner of the die.
 ==============================  ==========================  =========
 Figure                          Value                       Run
 ==============================  ==========================  =========
-die                             114.48 x 226.80 um          024
-die_area_um2                    25,964 (limit 25,965)       024
-core                            110.16 x 222.48 um          024
-margin, core to die             2.16 um on each side        024
-standard cells                  70,587 in 9,759 um2         024
-SRAM macros                     14, 4,058 um2               024
-signal routing layers           M2 to M7                    024
-supply mesh layers              M7 to M9                    024
+die                             114.48 x 226.80 um          025
+die_area_um2                    25,964 (limit 25,965)       025
+core                            110.16 x 222.48 um          025
+margin, core to die             2.16 um on each side        025
+standard cells                  70,266 in 9,739 um2         025
+SRAM macros                     14, 4,058 um2               025
+signal routing layers           M2 to M7                    025
+supply mesh layers              M7 to M9                    025
 ==============================  ==========================  =========
 
 The macros and their placement are given in the functional
@@ -71,7 +71,7 @@ group the first pin is on the lower of the group's two layers and the
 layers then alternate pin by pin. Within a bus, bit 0 is southmost on the
 west edge and westmost on the north edge. The groups are listed in the
 following table in order along each edge, with the centres of their first
-and last pins measured on the final database of run 024 (y from the south
+and last pins measured on the final database of run 025 (y from the south
 edge on the west side, x from the west edge on the north side).
 
 ======  ==============  ===================================================  =======  ========  ========  ========
@@ -102,7 +102,7 @@ edges carry no pins. VDD and VSS are pins on M9 (section 7).
 Every clock enters at the north centre and passes a clock mux just inside
 the edge, which selects scan_clk when scan_mode is 1. The clocks are
 listed in the following table, with the centre of each pin on the north
-edge in run 024.
+edge in run 025.
 
 =========  ========  =====  ============  ==========================================
 Clock      Pin x um  Layer  Frequency     Source and relation
@@ -125,30 +125,30 @@ left out, as the sign-off command measures it. The latest arrival and the
 skew are those of the project's clock check, which counts the macro clock
 pins as well. The port-register column gives the largest distance of a
 register on a port path from the mean, as the sign-off command measures
-it. The figures of run 024 are given in the following table, in ps.
+it. The figures of run 025 are given in the following table, in ps.
 
 =========  ======  ======  ======  ======  ==============
 Clock      Corner  Mean    Latest  Skew    Port registers
 =========  ======  ======  ======  ======  ==============
-clk_dsp    SS      288.9   317.8   55.1    21.4
-clk_dsp    TT      220.3   --      --      14.8
-clk_dsp    FF      181.3   198.9   33.9    11.6
-clk_afe    SS      255.2   304.2   55.9    6.9
-clk_afe    TT      189.0   --      --      5.8
-clk_afe    FF      152.3   185.6   38.6    5.3
-clk_oam    SS      157.0   157.8   1.8     1.1
-clk_oam    TT      108.4   --      --      1.0
-clk_oam    FF      81.6    82.5    2.0     1.0
-clk_reg    SS      126.2   127.6   2.2     1.4
-clk_reg    TT      88.5    --      --      1.4
-clk_reg    FF      67.4    69.0    2.4     1.6
+clk_dsp    SS      307.9   340.7   55.6    25.2
+clk_dsp    TT      235.8   --      --      17.0
+clk_dsp    FF      194.8   216.1   36.8    14.0
+clk_afe    SS      274.5   315.3   46.1    5.3
+clk_afe    TT      203.2   --      --      4.4
+clk_afe    FF      163.4   189.4   30.0    4.0
+clk_oam    SS      163.4   164.1   1.6     0.7
+clk_oam    TT      112.3   --      --      0.7
+clk_oam    FF      83.8    84.5    1.5     0.7
+clk_reg    SS      135.7   136.5   1.9     1.0
+clk_reg    TT      94.4    --      --      0.8
+clk_reg    FF      71.4    72.2    1.6     0.8
 =========  ======  ======  ======  ======  ==============
 
 The clock check runs at SS and FF only, so no latest arrival or skew is
 given at TT. The limits are 350 ps of insertion delay at SS on clk_dsp and
 clk_afe, as the AFE's word timing assumes, 80 ps of skew in every domain,
 and port registers within 5% of the period of the mean. The slew at the
-register clock pins is at most 28.3 ps at TT in run 024 (limit 60 ps), in
+register clock pins is at most 26.8 ps at TT in run 025 (limit 60 ps), in
 both modes.
 
 3.3 Skew at the block pins
@@ -176,10 +176,10 @@ from the clock pin. It takes as reference the register whose arrival is
 nearest that mean at every corner. An input budget of 3,200 ps on
 oam_ready thus lets the data reach the pin up to 3,200 ps after the clk_oam
 edge reaches the block's registers, which is the edge at the pin plus the
-mean of section 3.2 (157.0 ps at SS in run 024). Likewise the output
+mean of section 3.2 (163.4 ps at SS in run 025). Likewise the output
 budget of 360 ps on fec_data is the time that the chip may take from the
 pin to the setup of its capturing register, counted from the clk_dsp edge
-at the block's mean arrival (288.9 ps after the pin at SS in run 024).
+at the block's mean arrival (307.9 ps after the pin at SS in run 025).
 
 The chip tree should therefore take each block clock pin as a sink whose
 own insertion delay is the mean of section 3.2 at each corner. The skew
@@ -200,23 +200,23 @@ In shift mode scan_clk drives every tree through the clock muxes. Delay
 buffers at the scan_clk input of the clk_afe, clk_oam and clk_reg muxes
 balance those three trees against clk_dsp, and act in shift mode only
 (functional specification, section 11.7). The shift-mode budgets count
-from the mean arrival of scan_clk over all registers, which was 312.7 ps
-at SS, 237.0 ps at TT and 193.7 ps at FF in run 024, with the port
-registers up to 21.6 ps, 14.7 ps and 19.7 ps from that mean (limit
+from the mean arrival of scan_clk over all registers, which was 333.8 ps
+at SS, 253.7 ps at TT and 208.1 ps at FF in run 025, with the port
+registers up to 26.2 ps, 17.1 ps and 18.9 ps from that mean (limit
 500 ps). The arrival through each tree is given in the following table,
-from the project's clock check of run 024, in ps.
+from the project's clock check of run 025, in ps.
 
 =================  =========  ===========  =========  ===========
 Tree on scan_clk   SS mean    SS latest    FF mean    FF latest
 =================  =========  ===========  =========  ===========
-clk_dsp            312.5      341.3        194.0      211.6
-clk_afe            317.7      366.7        184.9      218.2
-clk_oam            326.3      327.0        175.1      176.0
-clk_reg            328.9      330.3        179.8      181.4
+clk_dsp            333.4      366.0        208.3      229.6
+clk_afe            357.8      398.5        207.3      233.4
+clk_oam            356.1      356.8        189.9      190.6
+clk_reg            359.1      360.0        195.0      195.8
 =================  =========  ===========  =========  ===========
 
 The skew within each tree is that of functional mode (section 3.2). Over
-all scan_clk registers it is 80.5 ps at SS in run 024, from the earliest
+all scan_clk registers it is 88.1 ps at SS in run 025, from the earliest
 clk_dsp registers to the clk_afe reset synchronizer.
 
 4 Port budgets
@@ -249,7 +249,7 @@ The scan ports are held to a fifth of their chain's clock period in this
 mode. scan_mode and scan_en are held at 0. The reset inputs have no port
 budget (section 5). Every input is taken as driven by a
 BUFx4_ASAP7_75t_R and every output as loaded by 5 fF, in both modes. Every
-budget was met at SS, TT and FF in run 024.
+budget was met at SS, TT and FF in run 025.
 
 4.2 Shift mode
 --------------
@@ -265,7 +265,7 @@ reg_write, reg_addr, reg_wdata
 every output, scan_out included                     scan_clk   mean          --         2,000
 ==================================================  =========  ============  =========  ==========
 
-Every budget was met at SS, TT and FF in run 024.
+Every budget was met at SS, TT and FF in run 025.
 
 5 Resets
 ========
@@ -308,7 +308,7 @@ bounded to one period of that synchronizer's clock (10 ns of scan_clk in
 shift mode), with no hold check, so the chip needs no timing relation
 between a reset and any clock. The resets were tested at 30 ns, alone and
 together, by the testbench runs resets and crossing_resets, and by the
-four-state reset simulation, all of which passed in run 024.
+four-state reset simulation, all of which passed in run 025.
 
 6 Scan chains
 =============
@@ -321,7 +321,7 @@ scan_in[n] delayed by the chain's length in scan_clk cycles, and inverted
 where the table gives an inversion of 1. The 14 reset synchronizer flops
 are on no chain. Each chain is ordered along the clock tree of its domain
 (functional specification, section 11.6), and its ends are wired to its
-scan ports at the north edge. The chains of run 024, from the project's
+scan ports at the north edge. The chains of run 025, from the project's
 scan check on the final netlist, are listed in the following table.
 
 =========  =========  =======  ======  =========
@@ -346,7 +346,7 @@ Chain      Clock      Ports    Flops   Inversion
 =========  =========  =======  ======  =========
 
 The ports column gives the index n of scan_in[n] and scan_out[n]. The 16
-chains hold 9,905 flops. Every chain shifted correctly in run 024. The
+chains hold 9,905 flops. Every chain shifted correctly in run 025. The
 block is timed in two modes only, func and shift, so no capture mode has
 its own constraints.
 
@@ -361,7 +361,7 @@ corner and 0.63 V at the slow corner. The grid runs from the M1 and M2
 cell rails through straps on M3, M5 and M6 to a mesh on M7, M8 and M9.
 Widths and pitches are given in the functional specification, section 9.4.
 The block pins are the M9 straps, listed in the following table from the
-abstract of run 024.
+abstract of run 025.
 
 ======  =====  ======  ==========  ===========================  =================
 Net     Layer  Straps  Width um    x of the west edges um       y um
@@ -377,7 +377,7 @@ The grid is fed from a bump array on a 15 um grid centred on the die. A
 VDD bump stands where both grid indices are even and a VSS bump where both
 are odd, counted from the south-west grid point at (12.24, 8.40) um, which
 gives 32 VDD and 21 VSS bumps. Each bump lands a 12 um square pad on the M9
-straps of its net. The static drop of section 7.3 was computed in run 024
+straps of its net. The static drop of section 7.3 was computed in run 025
 with sources on every M9 strap that crosses a pad, at the pad centre and
 4 um to either side (240 VDD and 147 VSS points). The chip's bumps above
 the block must follow this plan, or the drop must be computed again.
@@ -389,7 +389,7 @@ The block's share of the chip's static drop budget is 3% of the supply on
 each rail, 21 mV at 0.7 V, measured from ideal sources at the feed points.
 Drops in the bumps, the package and the chip above M9 add to it. The drop
 at the power of the workload run (section 7.4), with each SRAM at 2.5 mW,
-is given in the following table for run 024.
+is given in the following table for run 025.
 
 =====  ==========  ======  =================================================
 Rail   Worst drop  Share   Worst point
@@ -404,16 +404,16 @@ VSS    18.4 mV     2.63%   u_fft.u_fft_dl64 at (109.28, 9.936) um
 Power is taken at the typical corner over the testbench's workload run,
 with the final netlist and extracted parasitics. The SRAM macros have a
 typical Liberty view only and are counted at that view's power plus
-2.5 mW each. The figures of run 024 are given in the following table.
+2.5 mW each. The figures of run 025 are given in the following table.
 
 ==============================  ==========
 Group                           Power mW
 ==============================  ==========
 SRAM macros (14)                106.6
 sequential cells                16.8
-combinational cells             14.6
+combinational cells             14.7
 clock tree                      10.7
-total                           148.7
+total                           148.8
 of which leakage                1.9
 ==============================  ==========
 
@@ -440,14 +440,14 @@ An offset clocks a macro clock pin one or more tree levels earlier than
 the registers around it, to serve named paths. The offset table lists each
 one as the macro clock pin, the number of levels and the paths that it
 serves. The table is handed over empty, with its header only, because no
-path of the run 024 layout needed an offset, and the project's clock check
+path of the run 025 layout needed an offset, and the project's clock check
 found no scheduled offset on the final database.
 
 10 Estimates
 ============
 
 The following figures rest on estimates or on checks that covered part of
-the block, as the notes of the sign-off run 024 state:
+the block, as the notes of the sign-off run 025 state:
 
 * The SRAM macros have a typical timing view only, which serves both the
   slow and the fast corner with a 10% derate. The timing of every path
@@ -456,9 +456,9 @@ the block, as the notes of the sign-off run 024 state:
   the power of section 7.4 and the drop of section 7.3 are estimates.
 * DRC ran on 56 of the die's 276 windows (the default draw). Four further
   draws of 56 windows each passed on the GDS of run 019, and none is
-  recorded for the GDS of run 024. How many windows the draws cover
+  recorded for the GDS of run 025. How many windows the draws cover
   together was not computed. Markers in 18 rules that stock blocks break
-  too are not judged (91,172 in run 024).
+  too are not judged (91,750 in run 025).
 * ASAP7 has no LVS deck. The metal and vias of the GDS were traced to the
   cells' pins, and no device was extracted.
 * The macros are black boxes in the GDS, taken as their LEF pins by DRC
@@ -480,19 +480,27 @@ The following items are open:
   end test (test_end_to_end_tone_snr), so the bring-up loading of 7 bits on
   every tone can not be decoded even on an ideal channel. No change inside
   the fixed sample rate removes it, and the architecture is kept. The
-  throughput of 3,705.8 Mb/s in run 024 counts the bits delivered at the
+  throughput of 3,705.8 Mb/s in run 025 counts the bits delivered at the
   bring-up loading, right or wrong, and is not an error-free rate. The bits
-  per symbol that the loading engine gives from the measured SNR, and the
-  error-free rate at that loading, have not been measured.
+  per symbol that the loading engine gives from the measured SNR, and their
+  errors, come from the model only (functional specification, section
+  10.2), and no testbench run on the RTL measures them.
 * Tone 0 (design review record, item M3). Tone 0 carries no recoverable phase, but
   the bring-up loading gives it 7 bits. A loading run gives it the bits
   that its measured SNR allows.
-* ECO retry. The ECO stage's retry of nets that the detailed router leaves
-  broken has not run since it was written, because no ECO reroute was
-  needed.
+* ECO retry. The func ECO's retry of nets and pins that the detailed
+  router leaves broken ran once on request, on a bus-bit register's pin,
+  and routed clean in its second attempt. In the build of run 025 the
+  func ECO routed clean in its first attempt, so no build has needed it.
 * Mutants. Four mutants of the judged draw survive the testbench in
-  run 024. Each is described in the top-level verification document,
+  run 025. Each is described in the top-level verification document,
   section 3.2, with why no reachable state shows it.
-* Scan clock in the testbench. No testbench run toggles scan_clk. Shift
-  through every chain is covered by the project's scan check on the final
-  netlist.
+* Scan clock in the testbench. The capture_clocking run clocks every
+  domain from scan_clk with scan_en low, but no testbench run shifts.
+  Shift through every chain is covered by the project's scan check on the
+  final netlist.
+* Skew in shift mode. The skew target of 80 ps is met within each of the
+  four trees in both modes. Over all registers on scan_clk in shift mode
+  the spread is 88.1 ps at SS in run 025 (80.5 ps in run 024), because the
+  short trees are balanced against the mean of clk_dsp, not its earliest
+  sink. Shift-mode hold passes at every corner.

@@ -1,16 +1,16 @@
 name,figure,value
 dmtrx,bench_latency_cycles,1145
 dmtrx,bench_throughput_mbps,3705.8
-dmtrx,cell_area_um2,9759.41
+dmtrx,cell_area_um2,9738.73
 dmtrx,core_area_um2,24508.4
 dmtrx,die_area_um2,25964.1
 dmtrx,excepted_endpoints,326
 dmtrx,exceptions,34
-dmtrx,hold_slack_ns,0.00422
+dmtrx,hold_slack_ns,0.001558
 dmtrx,max_delays_ns,24.4
 dmtrx,period_ns,0.888889
-dmtrx,power_mw,148.713
-dmtrx,setup_slack_ns,0.020552
-dmtrx,synth_cells,62246
+dmtrx,power_mw,148.789
+dmtrx,setup_slack_ns,0.007012
+dmtrx,synth_cells,62086
 dmtrx,timed_endpoints,41636
-dmtrx,wire_length_um,335842
+dmtrx,wire_length_um,332269
