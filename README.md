@@ -13,52 +13,51 @@ at a symbol boundary. The block is one hardened level, `dmtrx`, on ASAP7 at
 
 ![Routed dmtrx](runs/routed.png)
 
-The picture shows the routed block of run 024, the release build (110 x 222 um core), drawn
+The picture shows the routed block of run 025, the build of release 1.0.1 (110 x 222 um core), drawn
 by `make routed-picture`: the macros, outlined, at the north edge, along
 the east edge, in the middle and in the south-east, and the signal wires
 on M2 to M4 in shades of blue, M5 in green, M6 in yellow and M7 in red.
 
 ## Targets and results
 
-The figures below come from the release build, run 024: a clean checkout
-of commit b5f12c6 built with `make signoff`, its views stage run again
-at commit 8ec7fd8, judged by the
-`signoff` command with `--record` (verdict lines in
-runs/024_release.rst, figures in runs/signoff.csv) and then with
-`--release` at the release commit, by the project's own checks on the
-same database (`make signoff-scripts`, `make view-checks`), and by the
-bench on the RTL. Figures that rest on the macros' typical-only views
+The figures below come from run 025, the build of release 1.0.1: two
+clean checkouts of the flow of commit 6755acd, built side by side and
+equal at every stage (and equal to run 026, the clean build of the
+release commit), the first judged by the `signoff` command with
+`--record` (runs/025_repeatable_build.rst, figures in runs/signoff.csv),
+by the project's own checks on the same database (`make
+signoff-scripts`, `make view-checks`), and by the bench on the RTL. Figures that rest on the macros' typical-only views
 are estimates. Slack is the worst over all paths of the mode; every
 total negative slack is 0.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, delivered bits at the bring-up loading (workload) | at least 3,700 Mb/s | 3,705.8 Mb/s | 024, sign-off bench |
-| Latency, first ADC word to last FEC word | at most 1,250 cycles | 1,145 cycles | 024, sign-off bench |
-| Outline, `die_area_um2` (die 114.48 x 226.80 um), locked | at most 25,965 um2 | 25,964 um2 | 024, sign-off goals |
-| Setup, func, SS / TT / FF | 0 ps | +20.6 / +261.0 / +366.5 ps | 024, sign-off slack |
-| Hold, func, SS / TT / FF | 0 ps | +23.7 / +13.7 / +4.2 ps | 024, sign-off slack |
-| Setup, shift, SS / TT / FF | 0 ps | +6,822 / +7,114 / +7,273 ps | 024, sign-off slack |
-| Hold, shift, SS / TT / FF | 0 ps | +5.2 / +13.0 / +4.2 ps | 024, sign-off slack |
-| Insertion delay at SS, clk_dsp (latest, mean) | at most 350 ps | 317.8 ps, 289.0 ps | 024, own clock check |
-| Insertion delay at SS, clk_afe (latest, mean) | at most 350 ps | 304.2 ps, 255.2 ps | 024, own clock check |
-| Skew at SS, clk_dsp / clk_afe / clk_oam / clk_reg | at most 80 ps | 55.1 / 55.9 / 1.8 / 2.2 ps | 024, own clock check |
-| Clock slew at registers, TT | at most 60 ps | 28.3 ps | 024, sign-off clocks |
+| Throughput, delivered bits at the bring-up loading (workload) | at least 3,700 Mb/s | 3,705.8 Mb/s | 025, sign-off bench |
+| Latency, first ADC word to last FEC word | at most 1,250 cycles | 1,145 cycles | 025, sign-off bench |
+| Outline, `die_area_um2` (die 114.48 x 226.80 um), locked | at most 25,965 um2 | 25,964 um2 | 025, sign-off goals |
+| Setup, func, SS / TT / FF | 0 ps | +7.0 / +257.3 / +397.4 ps | 025, sign-off slack |
+| Hold, func, SS / TT / FF | 0 ps | +22.9 / +16.7 / +5.2 ps | 025, sign-off slack |
+| Setup, shift, SS / TT / FF | 0 ps | +6,844 / +7,129 / +7,283 ps | 025, sign-off slack |
+| Hold, shift, SS / TT / FF | 0 ps | +1.6 / +9.0 / +5.2 ps | 025, sign-off slack |
+| Insertion delay at SS, clk_dsp (latest, mean) | at most 350 ps | 340.7 ps, 308.0 ps | 025, own clock check |
+| Insertion delay at SS, clk_afe (latest, mean) | at most 350 ps | 315.3 ps, 274.5 ps | 025, own clock check |
+| Skew at SS, clk_dsp / clk_afe / clk_oam / clk_reg | at most 80 ps | 55.6 / 46.1 / 1.6 / 1.9 ps | 025, own clock check |
+| Clock slew at registers, TT | at most 60 ps | 26.8 ps | 025, sign-off clocks |
 | Scheduled offsets | early, at most 120 ps | none needed | signoff/offsets.tsv |
-| Hold buffers | under 10% of cell area | 4.29% (5,742 buffers) | 024, own cell check |
-| SLVT cells | at most 35% | 0.58% | 024, own cell check |
-| Static IR drop, worst rail, each SRAM at 2.5 mW | at most 3% | 2.63% (VSS), 2.36% (VDD) | 024, sign-off ir |
-| Routing, DRC, LVS | clean | 0 opens, 0 router and 0 deck violations, 0 LVS opens or shorts | 024, sign-off routing, drc, lvs |
-| Scan chains | 16, each under 1,000 flops | 16, at most 748 flops, all shift | 024, own scan check |
-| Hand-off views rebuilt equal to views/ | equal, Liberty within 1% | 5 of 5 equal | 024, sign-off rebuilt |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 024, sign-off mutants |
-| Coverage, lines and branches | 90% | 99.2%, 97.4% | 024, sign-off coverage |
-| Gate-level runs, synthesized and final netlists | all pass | 24 of 24 items | 024, sign-off gatesim |
-| Planted faults of the own checks | all caught | 5 of 5 at release | 024, sign-off faults |
-| Cells (planned size) | 52,000, corrected to 62,000 | 62,246 | 024, sign-off size |
-| Cells, synthesized (locked ceiling `cells` 104,000) | at most 156,000, buffers and ties aside | 60,248 | 024, sign-off size |
+| Hold buffers | under 10% of cell area | 4.17% (5,566 buffers) | 025, own cell check |
+| SLVT cells | at most 35% | 0.51% | 025, own cell check |
+| Static IR drop, worst rail, each SRAM at 2.5 mW | at most 3% | 2.63% (VSS), 2.36% (VDD) | 025, sign-off ir |
+| Routing, DRC, LVS | clean | 0 opens, 0 router and 0 deck violations, 0 LVS opens or shorts | 025, sign-off routing, drc, lvs |
+| Scan chains | 16, each under 1,000 flops | 16, at most 748 flops, all shift | 025, own scan check |
+| Hand-off views rebuilt equal to views/ | equal, Liberty within 1% | 5 of 5 equal | 025, sign-off rebuilt |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 025, sign-off mutants |
+| Coverage, lines and branches | 90% | 99.2%, 97.4% | 025, sign-off coverage |
+| Gate-level runs, synthesized and final netlists | all pass | 24 of 24 items | 025, sign-off gatesim |
+| Planted faults of the own checks | all caught | 5 of 5 at release | 026, sign-off faults |
+| Cells (planned size) | 52,000, corrected to 62,000 | 62,086 | 025, sign-off size |
+| Cells, synthesized (locked ceiling `cells` 104,000) | at most 156,000, buffers and ties aside | 60,088 | 025, sign-off size |
 
-The throughput of run 024 counts every bit delivered to the FEC decoder
+The throughput of run 025 counts every bit delivered to the FEC decoder
 between fec_last markers at the bring-up loading of 7 bits on every tone,
 right or wrong, so it is not an error-free rate. At the default carrier
 the tone SNR is about 18.1 dB (design review record, item M2), too low for
@@ -77,9 +76,11 @@ twice the requirements' estimate on purpose, because synthesis settings
 alone move a cell count by about half. It states no requirement of its
 own, and the planned size stays the specification's corrected 62,000.
 
-Power in the workload is 148.7 mW, 106.6 mW of it in the macros at their
-planned 2.5 mW each. The final database of run 024 holds 70,587 standard
-cells in 9,759 um2, 56.9% of the core.
+Power in the workload is 148.8 mW at TT (run 025), 106.6 mW of it in the
+14 macros. Each macro is counted at the power of its typical Liberty view
+plus the 2.5 mW that the locked limits set for it (`macro_mw`), so the
+macros' share is an estimate. The final database of run 025 holds 70,266
+standard cells in 9,739 um2, 56.8% of the core.
 
 ## Building and testing
 
@@ -115,7 +116,7 @@ with numpy and pytest, and the ASAP7 platform of OpenROAD-flow-scripts in
 
 ## Status
 
-The block is signed off and released as 1.0 (section below). The RTL is
+The block is signed off and released as 1.0.1 (section below). The RTL is
 frozen: a later RTL change needs a reason from a report, a review or a
 failing test. The outline is a core of 110.16 x 222.48 um in a die of
 114.48 x 226.80 um (die_area_um2 25,964, a locked goal of at most
@@ -156,17 +157,78 @@ Open, by class:
 - Mutants: four survivors of the judged draw remain (D:2, D:7, D:90,
   D:106), each described in doc/verification.rst with why no reachable
   state shows it.
-- Flow: the flow is not bit-identical between a clean checkout and an
-  incremental build (the synthesized netlists of run 023 and run 024
-  differ in their text, and the Liberty views by up to 5% on some
-  arcs), so the committed views hold only for the build they came from;
-  they are taken from the release build.
-- Margins: the worst hold slack is 4.2 ps at FF in both modes and 5.2 ps
-  in shift at SS (run 024), set by clk_dsp skew between tap trees and by
-  the balance of the short trees at scan_clk against the clk_dsp mean
-  (runs/worst_paths.rst, section 6).
+- Flow repeatability: closed for one machine. Two clean builds of one
+  commit write the same netlist, checkpoints, DEF and views byte for byte
+  (run 025); the SPEF and GDS views differ only in their date fields.
+  Another machine with the same tool builds is expected to repeat them, but
+  none was tried.
+- Margins: the worst hold slack is 1.6 ps in shift mode at SS, on the
+  register port's input reg_wdata[30], and 5.2 ps at FF in both modes; the
+  worst setup slack is 7.0 ps at SS in func mode, and the clk_dsp tree's
+  latest sink reaches 340.7 ps of the 350 ps allowed (run 025). All pass,
+  with less margin than run 024 had (runs/025_repeatable_build.rst).
+- Skew in shift mode: the 80 ps skew target is met within each of the
+  four trees, which the own clock check judges as the domains. Over all
+  registers on scan_clk in shift mode the spread is 88.1 ps at SS (run
+  025; 80.5 ps in run 024), because the short trees are balanced against
+  the mean of clk_dsp. If scan_clk counts as one domain in shift mode,
+  this misses the target; shift-mode hold passes at every corner.
 
 The design is flat, so flat timing across a hierarchy does not apply.
+
+## Release 1.0.1
+
+Release 1.0.1 is commit 301b549. It changes nothing in the RTL, the
+constraints or the sign-off configuration. It exists because release 1.0
+did not rebuild from a clean checkout (next section), and it changes the
+flow so that every build of one commit is the same:
+
+- Synthesis sorts the design by name after each `splitnets`, whose order
+  had followed memory addresses, so ABC mapped the netlist differently
+  from run to run.
+- `optimize_mirroring` is left out after placement and after the clock
+  tree, because this OpenROAD build mirrors a few different cells each run.
+- The tree stage, the chain step and the ECO order OpenDB handles by name.
+- The func ECO passes the router's pin and net names through a file, so a
+  register of a vector (u_tone.tap_low_q\[38\]$_DFF_P_) is found, and it
+  repairs slew and capacitance on the extracted routes, failing when a pin
+  is left over its limit.
+
+Run 025 (runs/025_repeatable_build.rst) built two clean checkouts side by
+side and compared them with `make compare-builds`: the synthesized netlist,
+every stage's checkpoint, the final DEF and netlist, and the LEF, Liberty
+and SDC views were equal byte for byte, and the SPEF and GDS differed only
+in their dates. The release commit holds that build's views and its
+sign-off record. Run 026 (runs/026_release.rst) is a clean clone of the
+release commit itself, with an empty HOME, built by `make signoff
+SIGNOFF_FLAGS=--release` with nothing brought in from a later commit. It
+ended as follows:
+
+    PASS  rebuilt      5 of 5 items passed, 0 s
+    PASS  faults       5 of 5 items passed, 225 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS dmtrx: 31 passed; not applicable: frozen, antenna, levels
+
+The project's own checks (clocks in both modes at SS and FF, cells, scan,
+reset) and the six view checks then passed. The command took 4,885 s, 58
+minutes of it the flow on 8 threads.
+
+The targets table above gives the figures of run 025, which run 026
+reproduced: its netlist, checkpoints, final DEF and views were equal to
+run 025's byte for byte, apart from the dates in SPEF and GDS. After the
+release commit only README.md and runs/ changed for release 1.0.1.
+
+Every view is rebuilt from a clean checkout by:
+
+    make handoff        # GDS, LEF, Liberty SS and FF, netlist, SPEF SS and FF, SDC per mode, offset table
+    make view-checks    # the hand-off SDC, pins and abstract against the flow and the RTL
+
+into `build/handoff`, after the flow stages that `make handoff` runs
+itself. `make signoff` does both and judges the result, and sign-off
+compares the LEF, Liberty and SDC views committed under `views/` with the
+ones just built. `make compare-builds OTHER=path/to/build` compares this
+checkout's build with another one stage by stage. Integration reads
+doc/integration.rst with the views.
 
 ## Release 1.0
 
@@ -174,8 +236,9 @@ Release 1.0 is commit 47e40fd. Its build is run 024
 (runs/024_release.rst): a clone of commit b5f12c6, outside the working
 build and with an empty HOME, built by `make signoff` in 81 minutes on 8
 threads; the views stage was run again at commit 8ec7fd8, which changed
-that stage's final timing report, and the clone was then brought to the release commit,
-which differs from it only in views/, runs/ and documents. There
+that stage's final timing report, and the clone was then brought to the
+release commit, which differs from it only in views/, runs/ and
+documents. There
 `make signoff SIGNOFF_FLAGS=--release` found every stage up to date and
 ended as follows:
 
@@ -187,19 +250,13 @@ The project's own checks then passed (clocks in both modes at SS and FF,
 cells, scan, reset), and so did the six view checks; the command took
 1,532 s (26 minutes) in all.
 
-The targets table above gives every figure of the release with its run.
-What is closed and what is open is listed under Status.
+Release 1.0 did not rebuild from a clean checkout. A clean clone of
+commit 1c71845 built by `make signoff SIGNOFF_FLAGS=--release` wrote a
+different synthesized netlist (62,260 cells against the release build's
+62,246), so every later stage laid out a different design. That build
+reached the func ECO with 3.8 ps of hold where run 024 had needed hold
+buffers, and the ECO's retry then missed the pin u_tone.tap_low_q\[38\]$_DFF_P_/SE
+because its name lost its backslashes in a Tcl list. The committed views
+of 1.0 also held only for the build that they came from. Release 1.0.1
+fixes all three.
 
-Every view is rebuilt from a clean checkout by:
-
-    make handoff        # GDS, LEF, Liberty SS and FF, netlist, SPEF SS and FF, SDC per mode, offset table
-    make view-checks    # the hand-off SDC, pins and abstract against the flow and the RTL
-
-into `build/handoff`, after the flow stages that `make handoff` runs
-itself. `make signoff` does both and judges the result. The LEF, Liberty
-and SDC views committed under `views/` are those of run 024, and sign-off
-compares them with the ones just built. Because the flow is not
-bit-identical between builds, a new build's Liberty can differ from them
-by more than 1% on some arcs; `make update-views` then takes the new
-ones, and the record is written again with `signoff run --record`.
-Integration reads doc/integration.rst with them.
