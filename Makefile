@@ -157,6 +157,7 @@ signoff/dmtrx_power.toml: $(FLOW)/reports/power_sources.toml
 include scripts/checks.mk
 include scripts/views.mk
 include scripts/analysis.mk
+include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off

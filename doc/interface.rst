@@ -181,7 +181,7 @@ Address   Name                Type  Reset        Fields
 0x0020    LMS_CONTROL         RW    0x0000010C   bits 4:0 MU_SHIFT, bit 8 LMS_ENABLE
 0x0024    SNR_CONTROL         RW    0x00000104   bits 3:0 WINDOW_LOG2, bit 8 SNR_ENABLE
 0x0028    BIT_TARGET          RW    1792         bits 10:0 bit target, at most 1792
-0x002C    ENERGY_BUDGET       RW    0xFFFFFFFF   bits 31:0 energy budget
+0x002C    ENERGY_BUDGET       RW    0x1AE89F99   bits 31:0 energy budget
 0x0030    GAP_LOG2            RW    0x0000_0300  bits 15:0 log2 of the SNR gap, Q8.8
 0x0034    CARRIER_PHASE       RW    0            bits 15:0 carrier phase, 2^-16 turn
 0x0038    CARRIER_LEVEL       RW    0            bits 13:0 carrier level, unsigned
@@ -205,6 +205,15 @@ A memory window holds one word per tone, tone k at base + 4k. A read of a
 64-bit word returns bits 31:0 and loads bits 63:32 into DATA_HIGH. A write of
 a 64-bit word writes {DATA_HIGH, reg_wdata}. SAMPLE_OFFSET values above 543
 are stored as 543. BIT_TARGET values above 1792 are stored as 1792.
+
+ENERGY_BUDGET resets to 0x1AE89F99 from release 1.1, a value chosen so that
+the engine's first loading at the default carrier counts no bit error in
+the model (functional specification, section 10.2).
+
+.. note::
+
+   Releases 1.0 and 1.0.1 reset ENERGY_BUDGET to 0xFFFFFFFF, and firmware
+   had to program the register before the first loading run.
 
 2.2 STATUS
 ----------

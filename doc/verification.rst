@@ -125,6 +125,40 @@ stream jump 32 samples ahead of a later count 0 to the matching point of a
 set symbol. The frames after the jump are compared exactly. The 32 samples
 cover the filter's backward reach into the previous symbol.
 
+1.5 ENERGY_BUDGET
+-----------------
+
+From release 1.1 ENERGY_BUDGET resets to 0x1AE89F99, which stops the engine
+short of the bit target on every snapshot of the vector sets (535 bits on
+the cleared snapshot, against 1,287 at 0xFFFFFFFF). The generator takes the
+reset value from the model's register map, and each engine table of a set
+is the model's for the budget that its run leaves in the register. resets,
+crossing_resets, registers, notch, snapshot_start, update_limits and
+capture_clocking start the engine at the reset value. swap_deadline,
+loading and engine need tables that the reset value would cut short or make
+equal, so they write the budget that their set records before the start.
+Their tables are listed below.
+
+=============  ==========================  ==========  =============  =====  =======================
+Run            Table                       BIT_TARGET  ENERGY_BUDGET  Bits   Bits at the reset value
+=============  ==========================  ==========  =============  =====  =======================
+swap_deadline  first message               1,792       0xFFFFFFFF     1,287  535
+swap_deadline  second message              1,100       0xFFFFFFFF     1,100  535
+loading        engine at the tie edge      1,052       0xFFFFFFFF     1,052  739
+engine         run 1                       1,792       0xFFFFFFFF     1,288  560
+engine         run 2, inside a tie group   602         0xFFFFFFFF     602    586
+engine         run 3, the budget stop      1,792       0x2BC2B981     700    561
+engine         run 4, closing the loop     1,792       0xFFFFFFFF     1,292  565
+engine         run 5, after the swap       1,792       0xFFFFFFFF     628    202
+=============  ==========================  ==========  =============  =====  =======================
+
+At the reset value the two swap_deadline messages would carry the same
+table, and the loading run's engine would stop before its tie edge. The
+generator stops on either, and the model tests in
+``tests/test_model_top.py`` check every table against the budget of its
+run. The registers run reads the new reset value with the others, and the
+resets run checks the register over each reset (section 2.2).
+
 2 Runs
 ======
 
@@ -152,8 +186,8 @@ swap_deadline     oam_ready held before the S word across the deadline and   R5,
                   released cycle by cycle around the count change; S across
                   the 16-bit wrap; a start while the swap is pending, which
                   must send nothing and leave the next run intact
-engine            five engine runs on model snapshots: defaults, a bit       R4, S4
-                  target inside a tie group, an energy-budget stop, a
+engine            five engine runs on model snapshots: BIT_TARGET 1,792, a   R4, S4
+                  bit target inside a tie group, an energy-budget stop, a
                   committed run whose swap the far end follows, and a run
                   on the first snapshot after the swap
 notch             a tone held at 0 bits over ten windows, loaded by the      R9
@@ -214,6 +248,17 @@ sweep values. The samples stop with a DSP reset, because LMS restarts
 enabled and would otherwise adapt on frames that the bench does not
 predict.
 
+ENERGY_BUDGET must read its reset value after the first AFE reset, before
+any write. The run then writes 0xE5176066, which differs from the reset
+value in every bit, and the register must keep it over the second AFE
+reset, the OAM reset and the port reset. Written with it again, the
+register must read the reset value after the DSP reset and after all four
+resets together. The engine run cut by the OAM reset and the swap before
+the DSP reset start at the reset value, which the run writes back first.
+Since the engine takes the budget at its start, the run writes 0xE5176066
+again right after the first of them, so that the register holds it across
+the OAM reset.
+
 For a START cut by a DSP reset, the design must perform it exactly once:
 before the reset when reg_ack had risen by then, else again after the
 sweep. ENGINE_BUSY after the reset tells which, and REFUSED_COUNT must stay
@@ -236,6 +281,10 @@ end's view must agree with the receiver: a committed check word means a
 swap at frame S (the frame sizes change there) and acceptance before the
 count reaches S - L, and an inverted one means no swap and a resend.
 
+The run writes ENERGY_BUDGET 0xFFFFFFFF from the set before the first
+start, so that the coarse pass's table (BIT_TARGET 1,792, 1,287 bits) and
+the fine pass's (BIT_TARGET 1,100, 1,100 bits) differ (section 1.5).
+
 2.4 engine
 ----------
 
@@ -254,6 +303,9 @@ but those of the first three runs, whose timing leaves no room before the
 loop's start, LOAD_SHADOW of eight tones must read back as the message's
 entries. Table B is the shadow for the loop's message and table A for the
 fifth.
+
+The bench writes BIT_TARGET and ENERGY_BUDGET from the set before each of
+the first four starts, and the fifth start keeps those of the fourth.
 
 2.5 notch, snapshot_start and tap_write
 ---------------------------------------
@@ -328,16 +380,17 @@ both bounds and the steps their limits. Five of them are among the tones
 whose taps and sums are compared at the end.
 
 The engine then runs on the snapshot of frame 12 with a bit target of
-1,062, which the generator chooses so that the threshold t* splits a group
-of 16 tied increments while tone 232 has t* - c, a multiple of 256, outside
-the range 0 to 1,792. The tie rule must pass tone 232 over (functional
+1,052, which the generator chooses so that the threshold t* splits a group
+of 2 tied increments while tone 50 has t* - c = 2,048, a multiple of 256
+outside the range 0 to 1,792. The run writes ENERGY_BUDGET 0xFFFFFFFF from
+the set, because the reset value would stop the engine at 739 bits, before
+the tie edge. The tie rule must pass tone 50 over (functional
 specification, section 8.7), and the message must equal the model's table
 at the model's cycle count. The message is late and abandoned (SWAP_MARGIN
 and RETRY_LIMIT 0). Finally every entry is set to 0 bits and the data path
-is restarted at symbol 16. Symbols 16 to
-18 must send no word, and a 1-bit entry of tone 255 written in the middle
-of symbol 19's frame gives one word with fec_last in every frame from
-there.
+is restarted at symbol 16. Symbols 16 to 18 must send no word, and a 1-bit
+entry of tone 255 written in the middle of symbol 19's frame gives one word
+with fec_last in every frame from there.
 
 2.7 update_limits and capture_clocking
 --------------------------------------
@@ -470,6 +523,25 @@ The generator's check on the limits set failed on a first choice of
 MU_SHIFT 16 with the tones from 9 on, where tone 24 (U = 2) had no negative
 step inside its limit.
 
+With the ENERGY_BUDGET reset value of release 1.1 and the budget writes of
+section 1.5, sign-off's bench check passed all 12 runs that design.json
+lists (``PASS bench 19 of 19 items passed``), and coverage was 99.2% of
+lines and 97.4% of branches (``PASS coverage 3 of 3 items passed``). The
+workload figures and the swap_deadline outcome were those of the table
+above.
+
+The new ENERGY_BUDGET checks were each seen to fail once. The resets run
+failed on copies of the RTL whose register took a wrong reset value, was
+cleared by an AFE, OAM or port reset, or kept its value over a DSP reset,
+each at the check for that reset, and the registers run failed on the wrong
+reset value. swap_deadline failed at its first table when the ideal set
+recorded the reset value in place of 0xFFFFFFFF, and loading failed at its
+tie-edge table when the loading set did. With an RTL that gave the engine
+the reset value whatever was written, engine, swap_deadline and loading
+failed at their first table, while resets and registers passed, since the
+register itself kept the written value. The generator stops when either
+set's tables are made at the reset value.
+
 3.2 Mutants
 -----------
 
@@ -512,6 +584,10 @@ workload run only                   D      20 of 30        6 of 20
 12 runs with update_limits          3      28 of 30        19 of 20
 12 runs with capture_clocking       3      29 of 30        19 of 20
 ==================================  =====  ==============  ==============
+
+With the ENERGY_BUDGET reset value of release 1.1 and the bench of section
+1.5, draw D again caught 28 of 30 and 18 of 20 (``PASS mutants 2 of 2 items
+passed``), with the same four survivors.
 
 The checks that caught the former survivors are listed below. Each one
 tests behaviour that the specifications state at the ports.

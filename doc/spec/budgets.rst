@@ -38,52 +38,83 @@ to decode 7 bits per tone even on an ideal channel.
 
 The bits per symbol that the loading engine gives at the default carrier,
 and their errors, come from the model alone (``python3 -m
-model.loading_figure`` at commit 00f86fe, data seed 2201, about 70 s on one
-core). No testbench run on the RTL measures them. The model runs under the
+model.loading_figure 2201``, whose argument is the data seed, about 80 s on
+one core). No testbench run on the RTL measures them. The model runs under the
 workload's conditions: the default carrier of 6,144 field units with
 CARRIER_LEVEL programmed to it, CARRIER_PHASE 0, an ideal channel, TAPS =
 33, and LMS_CONTROL and SNR_CONTROL at their reset values. The far end sends
 the bring-up loading until the swap. The engine reads the first snapshot
-(frame 16) with GAP_LOG2, BIT_TARGET and ENERGY_BUDGET at their reset
-values, and its table is swapped in at both ends at symbol 106, which is
-S = C + SWAP_LEAD + SWAP_MARGIN for the frame in which the engine ends.
+(frame 16) with GAP_LOG2 and BIT_TARGET at their reset values, and its table
+is swapped in at both ends at S = C + SWAP_LEAD + SWAP_MARGIN for the frame
+in which the engine ends. Each run takes S from its own engine settings,
+because they change the engine's cycle count. With data seed 2201, S is 107
+at the reset values of release 1.1 and 106 at those of release 1.0.1.
 Errors are counted on the demapped bits of tones 1 to 255 against the
-points sent, over frames 0 to 105 at the bring-up loading and over 400
-symbols at each engine loading. The results are listed in the following
-table.
+points sent, over the frames before S at the bring-up loading and over 400
+symbols at each engine loading.
 
-=================================  ===========  ===========  =======  ====================
-Loading                            Bits/symbol  Rate (Mb/s)  CSPR     Bit error ratio
-=================================  ===========  ===========  =======  ====================
-bring-up, 7 bits on every tone     1,792        3,705.9      12.3 dB  8.3 x 10^-2
-engine, reset values               1,387        2,868.3      8.3 dB   8.3 x 10^-2
-engine, GAP_LOG2 0x780             393          812.7        8.2 dB   0 in 157,200 bits
-engine, ENERGY_BUDGET 0x260DFC14   734          1,517.9      16.6 dB  0 in 293,600 bits
-=================================  ===========  ===========  =======  ====================
+The results are listed in the following table. The release column gives the
+reset value of ENERGY_BUDGET that a row starts from, 0xFFFFFFFF for release
+1.0.1 and 0x1AE89F99 for release 1.1. The rows of release 1.0.1 are those
+first given from the model at commit 00f86fe, and the command above
+reproduces them.
+
+=======  =================================  ===========  ===========  =======  ====================
+Release  Loading                            Bits/symbol  Rate (Mb/s)  CSPR     Bit error ratio
+=======  =================================  ===========  ===========  =======  ====================
+both     bring-up, 7 bits on every tone     1,792        3,705.9      12.3 dB  8.3 x 10^-2
+1.0.1    engine, reset values               1,387        2,868.3      8.3 dB   8.3 x 10^-2
+1.0.1    engine, GAP_LOG2 0x780             393          812.7        8.2 dB   0 in 157,200 bits
+1.0.1    engine, ENERGY_BUDGET 0x260DFC14   734          1,517.9      16.6 dB  0 in 293,600 bits
+1.1      engine, reset values               626          1,294.6      18.1 dB  0 in 250,400 bits
+=======  =================================  ===========  ===========  =======  ====================
 
 At the bring-up loading about 149 of the 1,785 bits a symbol on tones 1 to
-255 are wrong (307.7 Mb/s), and the 7 bits of tone 0 carry no data because
-the far end sends nothing on it. The engine's loading at the reset values
-is no better. The first snapshot reads a mean tone SNR of 21.6 dB at the
-bring-up power, where a one-tap fit on the same frames gives 17.9 dB,
-because the error is measured against decisions of which 45.7% are wrong.
-In addition, the reset value of ENERGY_BUDGET lets the far end raise its
-signal power until the CSPR falls to 8.3 dB, where the KK front end's SNR
-is lower still (section 5.13).
+255 are wrong (about 308 Mb/s), and the 7 bits of tone 0 carry no data
+because the far end sends nothing on it. The engine's loading at the reset
+values of release 1.0.1 is no better. The first snapshot reads a mean tone
+SNR of 21.6 dB at the bring-up power, where a one-tap fit on the same frames
+gives 17.9 dB, because the error is measured against decisions of which
+45.7% are wrong. In addition, an ENERGY_BUDGET of 0xFFFFFFFF lets the far
+end raise its signal power until the CSPR falls to 8.3 dB, where the KK
+front end's SNR is lower still (section 5.13).
 
-The last two rows are the first settings without an error when GAP_LOG2 is
-raised in steps of 0x40, and when ENERGY_BUDGET is lowered by a factor of
-2^(1/4) a step, the other registers at their reset values. No error in n bits
-bounds the bit error ratio below 3/n at 95% confidence (1.9 x 10^-5 and
-1.0 x 10^-5). A larger gap keeps the signal power at the budget, whereas a
-smaller budget raises the CSPR and gives about twice as many bits. These
-two points depend on the data. With data seeds 2301, 2401 and 2501 they lay
-at 226 to 398 bits per symbol by the gap and at 683 to 739 by the budget,
-while the first two rows moved by at most 7 bits per symbol and 0.002 in
-the ratio.
+The third and fourth rows are the first settings without an error when,
+from the reset values of release 1.0.1, GAP_LOG2 is raised in steps of
+0x40, and when ENERGY_BUDGET is lowered by a factor of 2^(1/4) a step, the
+other registers at their reset values. No error in n bits bounds the bit
+error ratio below 3/n at 95% confidence (1.9 x 10^-5 and 1.0 x 10^-5). A
+larger gap keeps the signal power at the budget, whereas a smaller budget
+raises the CSPR and gives about twice as many bits. These two points depend
+on the data. With data seeds 2301, 2401 and 2501 they lay at 226 to 398
+bits per symbol by the gap and at 683 to 739 by the budget, while the first
+two rows moved by at most 7 bits per symbol and 0.002 in the ratio.
+
+The reset value of release 1.1 follows from the budget search. Step n of
+the search is the budget int(0xFFFFFFFF x 2^(-n/4)). The reset value is the
+largest budget that counts no error over the 400 loaded symbols on each of
+the data seeds 2201, 2301, 2401 and 2501, lowered by one more step as a
+margin. On seeds 2201 and 2301 the first budget without an error is step 11
+(0x260DFC14), and on seeds 2401 and 2501 it is step 12 (0x1FFFFFFF), at
+which seeds 2201 and 2301 count no error either. The reset value is
+therefore step 13, 0x1AE89F99, where the engine holds the CSPR at 18.1 dB.
+The following table gives, for each seed, the first budget without an
+error and the engine's loading at the reset values of release 1.1, from
+``python3 -m model.loading_figure`` with the seed as its argument.
+
+====  ====================  ===========  ===========  =======  ==================
+Seed  First budget          Bits/symbol  Rate (Mb/s)  CSPR     Bit errors
+      without an error
+====  ====================  ===========  ===========  =======  ==================
+2201  0x260DFC14, step 11   626          1,294.6      18.1 dB  0 in 250,400 bits
+2301  0x260DFC14, step 11   632          1,307.0      18.1 dB  0 in 252,800 bits
+2401  0x1FFFFFFF, step 12   633          1,309.1      18.1 dB  0 in 253,200 bits
+2501  0x1FFFFFFF, step 12   630          1,302.8      18.1 dB  0 in 252,000 bits
+====  ====================  ===========  ===========  =======  ==================
 
 Review item M2 therefore stays open as a performance limit. At the default
-carrier the engine's loading at the reset values is not error-free, and
+carrier the engine's first loading at the reset values of release 1.1
+counts no error in the model, but it gives about 630 bits per symbol, and
 the error-free rates found lie far below the 3,700 Mb/s of the throughput
 target.
 
