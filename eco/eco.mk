@@ -129,6 +129,26 @@ $(ECO)/reports/timing_after_%.txt: $(ECO)/views.done $(ECO)/timing.inputs | $(EC
 $(ECO)/reports/eco_budget.txt: $(ECO)/11_final.gds $(ECO_TIMING) eco/summary.py
 	python3 eco/summary.py --reports $(ECO)/reports --modes $(VIEW_MODES) --out $@
 
+# The project's own checks and the view checks on the ECO's database. The
+# chains and the scan netlist are those of the start database, which the
+# ECO leaves as they are; the reset check runs on the patched RTL.
+.PHONY: eco-signoff-scripts eco-view-checks eco-signoff
+
+eco-signoff-scripts: $(ECO)/views.done
+	$(MAKE) --no-print-directory signoff-scripts CHECK_ODB=$(ECO)/11_final.odb CHECK_DIR=$(ECO)/checks \
+	  CHECK_DESIGN=$(ECO_DESIGN)
+
+eco-view-checks: $(ECO)/views.done
+	@$(ECO_SUBMAKE) HANDOFF=$(ECO)/handoff view-checks
+
+# The ECO stage, its sign-off and the own checks, in one command
+eco-signoff: eco-budget
+	status=0; \
+	signoff run signoff/dmtrx_eco.toml -j 8 $(SIGNOFF_FLAGS) | tee $(ECO)/signoff.log || status=1; \
+	$(MAKE) --no-print-directory eco-signoff-scripts || status=1; \
+	$(MAKE) --no-print-directory eco-view-checks || status=1; \
+	exit $$status
+
 # The ECO's committed views, compared by its sign-off with the ones built
 .PHONY: eco-update-views
 

@@ -2,13 +2,15 @@
 # ----------------------------------------------------------------------------
 # check_reset.sh : four-state reset check of the RTL in Icarus
 # ----------------------------------------------------------------------------
-# usage: scripts/check_reset.sh [OUTDIR]
+# usage: scripts/check_reset.sh [OUTDIR]; CHECK_DESIGN names another design file
 set -euo pipefail
 
 out=${1:-build/reset}
 mkdir -p "$out"
 
-files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# CHECK_DESIGN names another design file, such as an ECO's patched copy
+design=${CHECK_DESIGN:-design.json}
+files=$(python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 
 # Macro models start with unknown contents, as the memories do at power-up
 iverilog -g2012 -o "$out/reset_check.vvp" -s reset_check_tb \

@@ -9,6 +9,7 @@
 CHECK_FLOW     ?= build/flow
 CHECK_DIR      ?= build/checks
 CHECK_ODB      ?= $(CHECK_FLOW)/11_final.odb
+CHECK_DESIGN   ?= design.json
 CHECK_TIMEOUT  := 1800
 CHECK_OPENROAD := timeout $(CHECK_TIMEOUT) openroad -no_init -no_splash -threads 1 -exit
 CHECK_NAMES    := clocks_func_slow clocks_func_fast clocks_shift_slow clocks_shift_fast cells scan reset
@@ -38,7 +39,7 @@ signoff-scripts:
 	  $(CHECK_OPENROAD) scripts/check_cells.tcl && grep -q '^CELL CHECK PASS$$' $(CHECK_DIR)/cells.txt)
 	$(call run_check,scan,CHECK_ODB=$(CHECK_ODB) CHECK_CHAINS=$(CHECK_FLOW)/scan_chains.txt CHECK_OUT=$(CHECK_DIR) \
 	  timeout $(CHECK_TIMEOUT) scripts/check_scan.sh)
-	$(call run_check,reset,timeout $(CHECK_TIMEOUT) scripts/check_reset.sh $(CHECK_DIR)/reset)
+	$(call run_check,reset,CHECK_DESIGN=$(CHECK_DESIGN) timeout $(CHECK_TIMEOUT) scripts/check_reset.sh $(CHECK_DIR)/reset)
 	@failed=0; \
 	printf '%-20s %s\n' check result > $(CHECK_DIR)/summary.txt; \
 	for name in $(CHECK_NAMES); do \
