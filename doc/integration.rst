@@ -504,3 +504,28 @@ The following items are open:
   the spread is 88.1 ps at SS in run 025 (80.5 ps in run 024), because the
   short trees are balanced against the mean of clk_dsp, not its earliest
   sink. Shift-mode hold passes at every corner.
+
+12 Release 1.1
+==============
+
+Release 1.1 changes one register reset value and nothing else at the
+block's boundary. ENERGY_BUDGET (0x002C) resets to 0x1AE89F99 instead of
+0xFFFFFFFF, so that the loading engine's first run on reset values at the
+default carrier counts no bit error in the model (functional
+specification, section 10.2). Firmware that programs the register before
+the first loading run is unaffected.
+
+The change is an ECO on the final database of release 1.0.1, built by
+``make eco-budget`` into ``build/eco``. Its views are those of section 1.2,
+written to ``build/eco/views`` and ``build/eco/11_final.gds``, and its
+LEF, Liberty and SDC views are committed under ``eco/views``. The LEF
+abstract equals that of release 1.0.1 byte for byte, so the outline,
+pins, layers and obstructions of sections 1, 2 and 8 stand. The ECO
+added 47 cells and removed 30 in the register bank, moved no other cell
+and left the clock trees as they were (run 027). The ECO's own sign-off (run 027) gives
+its worst slacks as +8.7 ps of setup and +23.2 ps of hold at SS in func
+mode, +2.7 ps of hold at SS in shift mode and +5.2 ps of hold at FF in
+both modes. Its power (148.8 mW), static drop (2.63% on VSS, 2.36% on
+VDD) and clock slew (26.8 ps at TT) equal those of run 025, and its own
+clock, cell, scan and reset checks and view checks passed. Other figures
+of these notes were not measured again for release 1.1.
