@@ -128,6 +128,13 @@ cover the filter's backward reach into the previous symbol.
 1.5 ENERGY_BUDGET
 -----------------
 
+The bench of release 1.1 is that of release 1.0.1 with the ECO's patch
+applied (``make eco-budget`` builds it in a copy of the sources under
+build/eco). The patch adds this section's budget handling, the
+ENERGY_BUDGET checks of the resets run (section 2.2) and the budget writes
+of sections 2.3 and 2.6, and it regenerates the vector sets. The
+checkout's own bench and sets stay those of release 1.0.1.
+
 From release 1.1 ENERGY_BUDGET resets to 0x1AE89F99, which stops the engine
 short of the bit target on every snapshot of the vector sets (535 bits on
 the cleared snapshot, against 1,287 at 0xFFFFFFFF). The generator takes the
