@@ -23,3 +23,5 @@ run,design,stage,clk_dsp_wns_ps,clk_dsp_tns_ps,hold_ps,overflow,drc,cells,die_ar
 024,clean checkout of commit b5f12c6 (release 1.0 at commit 47e40fd),make signoff to --release,20.6,0.0,4.2,0,0,70587,25964.1,9759.4,2.36,2.63,024_release.rst
 025,two clean builds of the repeating flow (commits 9aea26e and 6755acd),make backend twice then sign-off (record),7.0,0.0,1.6,0,0,70266,25964.1,9738.7,2.36,2.63,025_repeatable_build.rst
 026,clean checkout of release commit 301b549 (release 1.0.1),make signoff to --release,7.0,0.0,1.6,0,0,70266,25964.1,9738.7,2.36,2.63,026_release.rst
+027,ENERGY_BUDGET reset ECO on the 1.0.1 database (build A of run 025),make eco-budget and its sign-off (record),8.7,0.0,2.7,0,0,70283,25964.1,9740.3,2.36,2.63,027_budget_eco.rst
+028,release 1.1 from a clean checkout (run 026 build then commit 8ff9d2e),make eco-signoff with --record,8.7,0.0,2.7,0,0,70283,25964.1,9740.3,2.36,2.63,028_budget_eco_clean.rst

@@ -14,3 +14,18 @@ dmtrx,setup_slack_ns,0.007012
 dmtrx,synth_cells,62086
 dmtrx,timed_endpoints,41636
 dmtrx,wire_length_um,332269
+dmtrx_eco,bench_latency_cycles,1145
+dmtrx_eco,bench_throughput_mbps,3705.8
+dmtrx_eco,cell_area_um2,9740.31
+dmtrx_eco,core_area_um2,24508.4
+dmtrx_eco,die_area_um2,25964.1
+dmtrx_eco,excepted_endpoints,326
+dmtrx_eco,exceptions,34
+dmtrx_eco,hold_slack_ns,0.002696
+dmtrx_eco,max_delays_ns,24.4
+dmtrx_eco,period_ns,0.888889
+dmtrx_eco,power_mw,148.79
+dmtrx_eco,setup_slack_ns,0.008718
+dmtrx_eco,synth_cells,62077
+dmtrx_eco,timed_endpoints,41636
+dmtrx_eco,wire_length_um,333161

@@ -116,7 +116,9 @@ with numpy and pytest, and the ASAP7 platform of OpenROAD-flow-scripts in
 
 ## Status
 
-The block is signed off and released as 1.0.1 (section below). The RTL is
+The block is signed off and released as 1.0.1, and release 1.1, the
+ENERGY_BUDGET reset value by ECO, is signed off on its own configuration
+(sections below). The RTL is
 frozen: a later RTL change needs a reason from a report, a review or a
 failing test. The outline is a core of 110.16 x 222.48 um in a die of
 114.48 x 226.80 um (die_area_um2 25,964, a locked goal of at most
@@ -175,6 +177,75 @@ Open, by class:
   this misses the target; shift-mode hold passes at every corner.
 
 The design is flat, so flat timing across a hierarchy does not apply.
+
+## Release 1.1
+
+Release 1.1 changes the power-up value of ENERGY_BUDGET from 0xFFFFFFFF
+to 0x1AE89F99. At the old value the engine's first loading on reset
+values let the far end raise its signal power until the CSPR fell to
+8.3 dB, and 8.3% of the bits were wrong, so firmware had to program the
+register before the first loading run. The new value is the largest budget,
+in steps of 2^(1/4), that counts no error over 400 symbols on each of the
+data seeds 2201, 2301, 2401 and 2501 in the model, lowered one more step as
+a margin. It gives 626 to 633 bits per symbol with no error counted
+(functional specification, section 10.2).
+
+The change is made as an ECO on the final database of release 1.0.1, with
+no new full build. The checkout's RTL, model, bench and flow stay those of
+1.0.1, so `make signoff` still rebuilds 1.0.1. eco/budget.patch holds the
+RTL, model and test changes, and `make eco-budget` applies it to a copy
+under build/eco, synthesizes the copy with the flow's own script, carries
+the next-state cones of the 15 changed register bits into the database by
+register name, sweeps the old gates, places the new ones with every other
+cell fixed and reroutes the changed nets. `make eco-signoff` runs the
+stage, `signoff run signoff/dmtrx_eco.toml` (same locked limits, a frozen
+table against the 1.0.1 database, goals of its own) and the own checks and
+view checks on the ECO database. The ECO's LEF, Liberty and SDC views are
+committed under eco/views, and its LEF equals that of 1.0.1.
+
+Run 027 (runs/027_budget_eco.rst) made the ECO on build A of run 025,
+equal to the 1.0.1 build, in 1,407 s on 8 threads. Its sign-off ended:
+
+    PASS  frozen       6 of 6 items passed
+    PASS  goals        7 of 7 items passed
+    SIGNOFF PASS dmtrx_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+and the own checks and the six view checks passed. Its figures are given
+in the following table.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Cells moved, added, removed (ECO goals) | 0, 47, 34 | 0, 47, 30 | 027, sign-off goals |
+| Nets rerouted (ECO goal) | at most 200 | 149 | 027, sign-off goals |
+| Frozen: pins, pin order, outline, clock tree, placement | unchanged, removed cells excepted | 0 changes, 30 removed cells excepted | 027, sign-off frozen |
+| Equivalence with the patched synthesis | proved | 9,919 of 9,919 registers, 86 of 86 outputs | 027, sign-off equiv |
+| Setup, func, SS / TT / FF | 0 ps | +8.7 / +258.4 / +398.0 ps | 027, sign-off slack |
+| Hold, func, SS / TT / FF | 0 ps | +23.2 / +16.7 / +5.2 ps | 027, sign-off slack |
+| Setup, shift, SS / TT / FF | 0 ps | +6,846 / +7,130 / +7,283 ps | 027, sign-off slack |
+| Hold, shift, SS / TT / FF | 0 ps | +2.7 / +10.8 / +5.2 ps | 027, sign-off slack |
+| Insertion delay at SS, clk_dsp (latest, mean) | at most 350 ps | 340.7 ps, 308.1 ps | 027, own clock check |
+| Skew at SS, clk_dsp / clk_afe / clk_oam / clk_reg | at most 80 ps | 55.6 / 46.1 / 1.6 / 1.9 ps | 027, own clock check |
+| Hold buffers, SLVT cells | under 10%, at most 35% | 4.17%, 0.51% | 027, own cell check |
+| Static IR drop, worst rail | at most 3% | 2.63% (VSS) | 027, sign-off ir |
+| Routing, DRC, LVS | clean | 0 opens, 0 violations | 027, sign-off routing, drc, lvs |
+| Throughput, latency (patched bench) | at least 3,700 Mb/s, at most 1,250 cycles | 3,705.8 Mb/s, 1,145 cycles | 027, sign-off bench |
+| Mutants, coverage (patched RTL) | 26 of 30 and 14 of 20, 90% | 28 of 30 and 18 of 20, 99.2% and 97.4% | 027, sign-off mutants, coverage |
+| Power, workload | none | 148.8 mW | 027, sign-off power |
+
+Run 028 (runs/028_budget_eco_clean.rst) is the full run from a clean
+checkout: the clean build of release 1.0.1 of run 026, brought to commit
+8ff9d2e, which changes none of its stages' inputs, then `make eco-signoff
+SIGNOFF_FLAGS=--record`. The ECO's database and views came out equal byte
+for byte to run 027's, and it ended in `SIGNOFF PASS dmtrx_eco: 30
+passed` with the own checks and the six view checks passing (3,522 s in
+all); its figures, recorded as the dmtrx_eco rows of runs/signoff.csv,
+equal run 027's.
+
+Open for 1.1: the open items of 1.0.1 below stand, apart from the reset
+value. The figures of the new reset value come from the model, not from a
+bench run on the RTL at the default carrier, and review item M2 stays
+open. The ECO's check for routing violations left after its route was
+not seen failing.
 
 ## Release 1.0.1
 
