@@ -180,6 +180,9 @@ The design is flat, so flat timing across a hierarchy does not apply.
 
 ## Release 1.1
 
+Release 1.1 is commit 8ff9d2e, from which run 028 was built; later commits
+change only README.md, runs/ and the verification document.
+
 Release 1.1 changes the power-up value of ENERGY_BUDGET from 0xFFFFFFFF
 to 0x1AE89F99. At the old value the engine's first loading on reset
 values let the far end raise its signal power until the CSPR fell to
