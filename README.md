@@ -248,7 +248,8 @@ Open for 1.1: the open items of 1.0.1 below stand, apart from the reset
 value. The figures of the new reset value come from the model, not from a
 bench run on the RTL at the default carrier, and review item M2 stays
 open. The ECO's check for routing violations left after its route was
-not seen failing.
+not seen failing. The ECO's views carry the flow's generated first line,
+which names make handoff, although make eco-budget wrote them.
 
 ## Release 1.0.1
 
