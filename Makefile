@@ -26,6 +26,14 @@ RTL_HEADERS  = $(foreach dir,$(RTL_INCLUDE),$(wildcard $(dir)/*))
 SETTINGS     := flow/settings.tcl
 SDC_FILES    := constraints/dmtrx_func.sdc constraints/dmtrx_shift.sdc
 
+# clk_dsp and clk_afe periods (ps), which the SDCs read from the environment.
+# A speed grade passes its own on make's command line. Every stage that reads
+# the SDCs hashes them with its inputs.
+CLK_DSP_PERIOD_PS := 888.889
+CLK_AFE_PERIOD_PS := 7111.112
+SDC_PERIODS       = clk_dsp=$(CLK_DSP_PERIOD_PS) clk_afe=$(CLK_AFE_PERIOD_PS)
+export CLK_DSP_PERIOD_PS CLK_AFE_PERIOD_PS
+
 OPENROAD     := openroad -no_init -no_splash -threads $(THREADS) -exit
 YOSYS        := yosys -q
 
@@ -73,13 +81,13 @@ $(FLOW)/1_synth.v: $(FLOW)/1_synth.inputs $(FLOW)/lib/unpacked
 	$(call run_stage,1_synth,FLOW_RTL="$(RTL_FILES)" FLOW_INCLUDE="$(RTL_INCLUDE)" $(YOSYS) -l $(FLOW)/logs/1_synth.yosys.log -c flow/synth.tcl)
 
 $(FLOW)/2_scan.inputs: $(FLOW)/1_synth.v FORCE
-	$(call refresh_inputs,$@,$(FLOW)/1_synth.v flow/scan.tcl $(SETTINGS) $(SDC_FILES))
+	$(call refresh_inputs,$@,$(FLOW)/1_synth.v flow/scan.tcl $(SETTINGS) $(SDC_FILES),$(SDC_PERIODS))
 
 $(FLOW)/2_scan.odb: $(FLOW)/2_scan.inputs
 	$(call run_stage,2_scan,$(OPENROAD) flow/scan.tcl)
 
 $(FLOW)/3_floorplan.inputs: $(FLOW)/2_scan.odb FORCE
-	$(call refresh_inputs,$@,$(FLOW)/2_scan.odb flow/floorplan.tcl $(SETTINGS) $(SDC_FILES))
+	$(call refresh_inputs,$@,$(FLOW)/2_scan.odb flow/floorplan.tcl $(SETTINGS) $(SDC_FILES),$(SDC_PERIODS))
 
 $(FLOW)/3_floorplan.odb: $(FLOW)/3_floorplan.inputs
 	$(call run_stage,3_floorplan,$(OPENROAD) flow/floorplan.tcl)
@@ -91,7 +99,7 @@ $(FLOW)/4_pdn.odb: $(FLOW)/4_pdn.inputs
 	$(call run_stage,4_pdn,$(OPENROAD) flow/pdn.tcl)
 
 $(FLOW)/5_place.inputs: $(FLOW)/4_pdn.odb FORCE
-	$(call refresh_inputs,$@,$(FLOW)/4_pdn.odb flow/place.tcl $(SETTINGS) $(SDC_FILES))
+	$(call refresh_inputs,$@,$(FLOW)/4_pdn.odb flow/place.tcl $(SETTINGS) $(SDC_FILES),$(SDC_PERIODS))
 
 $(FLOW)/5_place.odb: $(FLOW)/5_place.inputs
 	$(call run_stage,5_place,$(OPENROAD) flow/place.tcl)
@@ -158,20 +166,30 @@ include scripts/checks.mk
 include scripts/views.mk
 include scripts/analysis.mk
 include eco/eco.mk
+include flow/grade.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Every stage to GDS and the views, the sign-off command in full, then the
-# project's own checks. The command's verdict is kept in build/signoff.
-.PHONY: signoff
+# Release 1.0.1 is built to GDS and the views and judged by the sign-off
+# command and the project's own checks (signoff-base), then the release 1.1
+# ECO is made on its database and judged the same way (eco-signoff). Both
+# always run, and the target fails if either fails.
+.PHONY: signoff signoff-base
 
 # SIGNOFF_FLAGS=--release judges the release bars as well.
 SIGNOFF_FLAGS ?=
 
-signoff: backend
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	echo "make signoff: release 1.0.1 and release 1.1 $$( [ $$status = 0 ] && echo passed || echo FAILED)"; \
+	exit $$status
+
+signoff-base: backend
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) | tee build/signoff.log || status=1; \
-	$(MAKE) signoff-scripts || status=1; \
-	$(MAKE) view-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts || status=1; \
+	$(MAKE) --no-print-directory view-checks || status=1; \
 	exit $$status

@@ -16,19 +16,34 @@ set_case_analysis 0 [get_ports scan_en]
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
+# A speed grade sets the clk_dsp and clk_afe periods through the environment
+# (CLK_DSP_PERIOD_PS, CLK_AFE_PERIOD_PS). The defaults are the 1,125 MHz
+# grade's.
+set clk_dsp_period 888.889
+set clk_afe_period 7111.112
+if {[info exists ::env(CLK_DSP_PERIOD_PS)]} {
+  set clk_dsp_period $::env(CLK_DSP_PERIOD_PS)
+}
+if {[info exists ::env(CLK_AFE_PERIOD_PS)]} {
+  set clk_afe_period $::env(CLK_AFE_PERIOD_PS)
+}
+
 # clk_afe is clk_dsp divided by 8 outside the block with aligned edges, so
 # both start at 0 and the gearbox crossing is timed single cycle with
 # same-edge hold.
-create_clock -name clk_dsp -period 888.889  [get_ports clk_dsp]
-create_clock -name clk_afe -period 7111.112 [get_ports clk_afe]
-create_clock -name clk_oam -period 6400     [get_ports clk_oam]
-create_clock -name clk_reg -period 10000    [get_ports clk_reg]
+create_clock -name clk_dsp -period $clk_dsp_period [get_ports clk_dsp]
+create_clock -name clk_afe -period $clk_afe_period [get_ports clk_afe]
+create_clock -name clk_oam -period 6400            [get_ports clk_oam]
+create_clock -name clk_reg -period 10000           [get_ports clk_reg]
 
-set_clock_uncertainty -setup 27    [get_clocks clk_dsp]
-set_clock_uncertainty -setup 213.4 [get_clocks clk_afe]
-set_clock_uncertainty -setup 192   [get_clocks clk_oam]
-set_clock_uncertainty -setup 300   [get_clocks clk_reg]
-set_clock_uncertainty -hold  8     [all_clocks]
+# clk_afe's setup uncertainty is 3% of its period, rounded up to 0.1 ps
+set afe_uncertainty [expr {ceil(0.03 * $clk_afe_period * 10.0) / 10.0}]
+
+set_clock_uncertainty -setup 27               [get_clocks clk_dsp]
+set_clock_uncertainty -setup $afe_uncertainty [get_clocks clk_afe]
+set_clock_uncertainty -setup 192              [get_clocks clk_oam]
+set_clock_uncertainty -setup 300              [get_clocks clk_reg]
+set_clock_uncertainty -hold  8                [all_clocks]
 
 # ----------------------------------------------------------------------------
 # Derates
@@ -119,7 +134,7 @@ foreach clock {clk_dsp clk_afe clk_oam clk_reg} {
 # meaning between unrelated clocks and is cut on the same paths.
 
 # register request toggle and held address and data into clk_dsp
-set_max_delay 888.889 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_dsp]
+set_max_delay $clk_dsp_period -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_dsp]
 # unrelated clocks, no hold
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_dsp]
 
@@ -129,7 +144,7 @@ set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_dsp] -to [get_cl
 set_false_path -hold -from [get_clocks clk_dsp] -to [get_clocks clk_reg]
 
 # OAM FIFO read pointer into clk_dsp
-set_max_delay 888.889 -ignore_clock_latency -from [get_clocks clk_oam] -to [get_clocks clk_dsp]
+set_max_delay $clk_dsp_period -ignore_clock_latency -from [get_clocks clk_oam] -to [get_clocks clk_dsp]
 # unrelated clocks, no hold
 set_false_path -hold -from [get_clocks clk_oam] -to [get_clocks clk_dsp]
 
@@ -147,9 +162,9 @@ set_false_path -hold -from [get_clocks clk_dsp] -to [get_clocks clk_oam]
 # because the release is synchronized again.
 
 # rst_dsp_n into the clk_dsp synchronizers
-set_max_delay 888.889 -ignore_clock_latency -from [get_ports rst_dsp_n] -to [get_clocks clk_dsp]
+set_max_delay $clk_dsp_period -ignore_clock_latency -from [get_ports rst_dsp_n] -to [get_clocks clk_dsp]
 # rst_dsp_n into the far side of the gearbox crossing
-set_max_delay 7111.112 -ignore_clock_latency -from [get_ports rst_dsp_n] -to [get_clocks clk_afe]
+set_max_delay $clk_afe_period -ignore_clock_latency -from [get_ports rst_dsp_n] -to [get_clocks clk_afe]
 # rst_dsp_n into the far side of the OAM link
 set_max_delay 6400 -ignore_clock_latency -from [get_ports rst_dsp_n] -to [get_clocks clk_oam]
 # rst_dsp_n into the far side of the register port
@@ -158,22 +173,22 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_dsp_n] -to [get_c
 set_false_path -hold -from [get_ports rst_dsp_n]
 
 # rst_afe_n into the clk_afe synchronizers
-set_max_delay 7111.112 -ignore_clock_latency -from [get_ports rst_afe_n] -to [get_clocks clk_afe]
+set_max_delay $clk_afe_period -ignore_clock_latency -from [get_ports rst_afe_n] -to [get_clocks clk_afe]
 # rst_afe_n into the clk_dsp side of the gearbox crossing
-set_max_delay 888.889 -ignore_clock_latency -from [get_ports rst_afe_n] -to [get_clocks clk_dsp]
+set_max_delay $clk_dsp_period -ignore_clock_latency -from [get_ports rst_afe_n] -to [get_clocks clk_dsp]
 # asynchronous assertion, no hold
 set_false_path -hold -from [get_ports rst_afe_n]
 
 # rst_oam_n into the clk_oam synchronizers
 set_max_delay 6400 -ignore_clock_latency -from [get_ports rst_oam_n] -to [get_clocks clk_oam]
 # rst_oam_n into the clk_dsp side of the OAM link
-set_max_delay 888.889 -ignore_clock_latency -from [get_ports rst_oam_n] -to [get_clocks clk_dsp]
+set_max_delay $clk_dsp_period -ignore_clock_latency -from [get_ports rst_oam_n] -to [get_clocks clk_dsp]
 # asynchronous assertion, no hold
 set_false_path -hold -from [get_ports rst_oam_n]
 
 # rst_reg_n into the clk_reg synchronizers
 set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_reg_n] -to [get_clocks clk_reg]
 # rst_reg_n into the clk_dsp side of the register port
-set_max_delay 888.889 -ignore_clock_latency -from [get_ports rst_reg_n] -to [get_clocks clk_dsp]
+set_max_delay $clk_dsp_period -ignore_clock_latency -from [get_ports rst_reg_n] -to [get_clocks clk_dsp]
 # asynchronous assertion, no hold
 set_false_path -hold -from [get_ports rst_reg_n]

@@ -116,7 +116,7 @@ $(ECO)/start.spef: $(ECO)/start.inputs
 	$(call run_stage,eco_start_spef,FLOW_BUILD=$(ECO) ECO_ODB=$(ECO_START)/11_final.odb ECO_SPEF=$@ $(OPENROAD) eco/extract.tcl)
 
 $(ECO)/timing.inputs: $(ECO)/cones.txt FORCE
-	$(call refresh_inputs,$@,$(ECO)/cones.txt eco/timing.tcl $(SETTINGS) $(SDC_FILES))
+	$(call refresh_inputs,$@,$(ECO)/cones.txt eco/timing.tcl $(SETTINGS) $(SDC_FILES),$(SDC_PERIODS))
 
 $(ECO)/reports/timing_before_%.txt: $(ECO)/start.spef $(ECO)/timing.inputs | $(ECO)/lib/typical
 	$(call run_stage,eco_timing_before_$*,FLOW_BUILD=$(ECO) ECO_ODB=$(ECO_START)/11_final.odb ECO_SPEF=$< \

@@ -30,7 +30,7 @@ backend: gds views handoff
 # Scan chains
 # ----------------------------------------------------------------------------
 $(FLOW)/6_stitch.inputs: $(FLOW)/5_place.odb FORCE
-	$(call refresh_inputs,$@,$(FLOW)/5_place.odb flow/stitch.tcl $(SETTINGS) $(SDC_FILES))
+	$(call refresh_inputs,$@,$(FLOW)/5_place.odb flow/stitch.tcl $(SETTINGS) $(SDC_FILES),$(SDC_PERIODS))
 
 $(FLOW)/6_stitch.odb: $(FLOW)/6_stitch.inputs
 	$(call run_stage,6_stitch,$(OPENROAD) flow/stitch.tcl)
@@ -40,7 +40,7 @@ $(FLOW)/6_stitch.odb: $(FLOW)/6_stitch.inputs
 # Clock tree
 # ----------------------------------------------------------------------------
 $(FLOW)/7_cts.inputs: $(FLOW)/6_stitch.odb FORCE
-	$(call refresh_inputs,$@,$(FLOW)/6_stitch.odb flow/cts.tcl flow/clocks.tcl flow/chains.tcl flow/reports.tcl $(SETTINGS) $(SDC_FILES) signoff/offsets.tsv)
+	$(call refresh_inputs,$@,$(FLOW)/6_stitch.odb flow/cts.tcl flow/clocks.tcl flow/chains.tcl flow/reports.tcl $(SETTINGS) $(SDC_FILES) signoff/offsets.tsv,$(SDC_PERIODS))
 
 $(FLOW)/7_cts.odb: $(FLOW)/7_cts.inputs
 	$(call run_stage,7_cts,$(OPENROAD) flow/cts.tcl)
@@ -49,20 +49,20 @@ $(FLOW)/7_cts.odb: $(FLOW)/7_cts.inputs
 # Routing
 # ----------------------------------------------------------------------------
 $(FLOW)/8_groute.inputs: $(FLOW)/7_cts.odb FORCE
-	$(call refresh_inputs,$@,$(FLOW)/7_cts.odb flow/groute.tcl flow/clocks.tcl flow/reports.tcl $(SETTINGS) $(SDC_FILES))
+	$(call refresh_inputs,$@,$(FLOW)/7_cts.odb flow/groute.tcl flow/clocks.tcl flow/reports.tcl $(SETTINGS) $(SDC_FILES),$(SDC_PERIODS))
 
 $(FLOW)/8_groute.odb: $(FLOW)/8_groute.inputs
 	$(call run_stage,8_groute,$(OPENROAD) flow/groute.tcl)
 
 # Hold in shift mode, repaired on the global routes before the router
 $(FLOW)/8_shift_hold.inputs: $(FLOW)/8_groute.odb FORCE
-	$(call refresh_inputs,$@,$(FLOW)/8_groute.odb flow/shift_hold.tcl flow/shift_balance.tcl flow/clocks.tcl flow/reports.tcl $(SETTINGS) $(SDC_FILES))
+	$(call refresh_inputs,$@,$(FLOW)/8_groute.odb flow/shift_hold.tcl flow/shift_balance.tcl flow/clocks.tcl flow/reports.tcl $(SETTINGS) $(SDC_FILES),$(SDC_PERIODS))
 
 $(FLOW)/8_shift_hold.odb: $(FLOW)/8_shift_hold.inputs
 	$(call run_stage,8_shift_hold,$(OPENROAD) flow/shift_hold.tcl)
 
 $(FLOW)/9_route.inputs: $(FLOW)/8_shift_hold.odb FORCE
-	$(call refresh_inputs,$@,$(FLOW)/8_shift_hold.odb flow/route.tcl flow/reports.tcl $(SETTINGS) $(SDC_FILES))
+	$(call refresh_inputs,$@,$(FLOW)/8_shift_hold.odb flow/route.tcl flow/reports.tcl $(SETTINGS) $(SDC_FILES),$(SDC_PERIODS))
 
 $(FLOW)/9_route.odb: $(FLOW)/9_route.inputs
 	$(call run_stage,9_route,$(OPENROAD) flow/route.tcl)
@@ -71,7 +71,7 @@ $(FLOW)/9_route.odb: $(FLOW)/9_route.inputs
 # ECO on the routed database
 # ----------------------------------------------------------------------------
 $(FLOW)/10_eco.inputs: $(FLOW)/9_route.odb FORCE
-	$(call refresh_inputs,$@,$(FLOW)/9_route.odb flow/eco.tcl flow/eco_func.sh flow/shift_balance.tcl flow/clocks.tcl flow/reports.tcl $(SETTINGS) $(SDC_FILES))
+	$(call refresh_inputs,$@,$(FLOW)/9_route.odb flow/eco.tcl flow/eco_func.sh flow/shift_balance.tcl flow/clocks.tcl flow/reports.tcl $(SETTINGS) $(SDC_FILES),$(SDC_PERIODS))
 
 # The func session is retried by flow/eco_func.sh on router stops.
 $(FLOW)/10_eco.odb: $(FLOW)/10_eco.inputs
@@ -82,7 +82,7 @@ $(FLOW)/10_eco.odb: $(FLOW)/10_eco.inputs
 # Finishing and GDS
 # ----------------------------------------------------------------------------
 $(FLOW)/11_final.inputs: $(FLOW)/10_eco.odb FORCE
-	$(call refresh_inputs,$@,$(FLOW)/10_eco.odb flow/finish.tcl $(SETTINGS) $(SDC_FILES))
+	$(call refresh_inputs,$@,$(FLOW)/10_eco.odb flow/finish.tcl $(SETTINGS) $(SDC_FILES),$(SDC_PERIODS))
 
 $(FLOW)/11_final.odb: $(FLOW)/11_final.inputs
 	$(call run_stage,11_final,$(OPENROAD) flow/finish.tcl)
@@ -119,7 +119,7 @@ VIEW_RUN     := FLOW_BUILD=$(FLOW) $(OPENROAD) flow/views.tcl
 views: $(VIEW_FILES) $(VIEW_REPORTS)
 
 $(FLOW)/views.inputs: $(FLOW)/11_final.odb FORCE
-	$(call refresh_inputs,$@,$(FLOW)/11_final.odb $(FLOW)/11_final.v flow/views.tcl $(SETTINGS) $(SDC_FILES))
+	$(call refresh_inputs,$@,$(FLOW)/11_final.odb $(FLOW)/11_final.v flow/views.tcl $(SETTINGS) $(SDC_FILES),$(SDC_PERIODS))
 
 $(VIEWS)/dmtrx.lef $(VIEWS)/dmtrx.v &: $(FLOW)/views.inputs
 	@mkdir -p $(VIEWS)

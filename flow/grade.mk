@@ -1,0 +1,37 @@
+# ----------------------------------------------------------------------------
+# grade.mk : 1,200 MHz grade, design file and flow
+# ----------------------------------------------------------------------------
+# The grade has release 1.1's function: its sources are the patched copy
+# that make eco-budget writes, and its design file is that copy's with the
+# grade's clocks. Its flow is the base flow's, in a folder of its own, with
+# only the clk_dsp and clk_afe periods changed.
+
+GRADE         := build/g1200
+GRADE_DESIGN  := $(GRADE)/design.json
+GRADE_CLOCKS  := clk_dsp=0.8333 clk_afe=6.6664
+GRADE_PERIODS := CLK_DSP_PERIOD_PS=833.333 CLK_AFE_PERIOD_PS=6666.664
+
+# A sub-make with FLOW=$(GRADE) runs the flow's own stage rules.
+ifneq ($(FLOW),$(GRADE))
+
+.PHONY: grade-design grade-place grade-cts
+
+GRADE_MAKE := FLOW_BUILD=$(GRADE) $(MAKE) --no-print-directory FLOW=$(GRADE) DESIGN_JSON=$(GRADE_DESIGN) $(GRADE_PERIODS)
+
+$(GRADE)/design.inputs grade-design: FLOW := $(GRADE)
+
+grade-design: $(GRADE_DESIGN)
+
+$(GRADE)/design.inputs: $(ECO_TREE)/patched FORCE
+	$(call refresh_inputs,$@,$(ECO_DESIGN) scripts/grade_design.py,$(GRADE_CLOCKS))
+
+$(GRADE_DESIGN): $(GRADE)/design.inputs
+	python3 scripts/grade_design.py $(ECO_DESIGN) $@ $(GRADE_CLOCKS)
+
+grade-place: $(GRADE_DESIGN)
+	@$(GRADE_MAKE) $(GRADE)/5_place.odb
+
+grade-cts: $(GRADE_DESIGN)
+	@$(GRADE_MAKE) $(GRADE)/7_cts.odb
+
+endif
