@@ -34,4 +34,19 @@ grade-place: $(GRADE_DESIGN)
 grade-cts: $(GRADE_DESIGN)
 	@$(GRADE_MAKE) $(GRADE)/7_cts.odb
 
+# Setup at SS by clock and unit, and the worst setup paths, of the placed
+# grade with ideal clocks; the same with the tree, and hold at FF
+.PHONY: grade-place-slack grade-cts-slack
+
+GRADE_ANALYSIS := FLOW_BUILD=$(GRADE) $(MAKE) --no-print-directory $(GRADE_PERIODS) ANALYSIS_FLOW=$(GRADE) \
+                  ANALYSIS_SLOW_SPEF=placement ANALYSIS_FAST_SPEF=placement
+
+grade-place-slack:
+	@$(GRADE_ANALYSIS) ANALYSIS_ODB=$(GRADE)/5_place.odb ANALYSIS_OUT=$(GRADE)/analysis_place ANALYSIS_CLOCKS=ideal \
+	  stage-slack worst-paths-setup
+
+grade-cts-slack:
+	@$(GRADE_ANALYSIS) ANALYSIS_ODB=$(GRADE)/7_cts.odb ANALYSIS_OUT=$(GRADE)/analysis_cts ANALYSIS_CLOCKS=propagated \
+	  stage-slack stage-hold worst-paths
+
 endif

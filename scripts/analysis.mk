@@ -12,7 +12,9 @@ ANALYSIS_LOGS      ?= $(ANALYSIS_FLOW)/logs
 ANALYSIS_OUT       ?= build/analysis
 ANALYSIS_OPENROAD  := timeout 1800 openroad -no_init -no_splash -threads 4 -exit
 
-export ANALYSIS_ODB ANALYSIS_SLOW_SPEF ANALYSIS_FAST_SPEF ANALYSIS_LOGS ANALYSIS_OUT
+ANALYSIS_CLOCKS    ?= propagated
+
+export ANALYSIS_ODB ANALYSIS_SLOW_SPEF ANALYSIS_FAST_SPEF ANALYSIS_LOGS ANALYSIS_OUT ANALYSIS_CLOCKS
 
 # Run one session into $(ANALYSIS_OUT)/NAME.log. Its report NAME.txt must
 # exist afterwards, because a crash can leave openroad with status 0.
@@ -25,13 +27,23 @@ define analysis_session
 	@cat $(ANALYSIS_OUT)/$(1).txt
 endef
 
-.PHONY: worst-paths hold-buffers
+.PHONY: worst-paths worst-paths-setup hold-buffers stage-slack stage-hold
 
 # setup at SS in func mode, hold at FF in func and shift mode
-worst-paths:
-	$(call analysis_session,worst_paths_func_slow,ANALYSIS_MODE=func ANALYSIS_CORNER=slow $(ANALYSIS_OPENROAD) scripts/worst_paths.tcl)
+worst-paths: worst-paths-setup
 	$(call analysis_session,worst_paths_func_fast,ANALYSIS_MODE=func ANALYSIS_CORNER=fast $(ANALYSIS_OPENROAD) scripts/worst_paths.tcl)
 	$(call analysis_session,worst_paths_shift_fast,ANALYSIS_MODE=shift ANALYSIS_CORNER=fast $(ANALYSIS_OPENROAD) scripts/worst_paths.tcl)
+
+worst-paths-setup:
+	$(call analysis_session,worst_paths_func_slow,ANALYSIS_MODE=func ANALYSIS_CORNER=slow $(ANALYSIS_OPENROAD) scripts/worst_paths.tcl)
+
+# func-mode slack by clock and by unit, with placement parasitics, of a
+# placed or clocked checkpoint (ANALYSIS_ODB, ANALYSIS_CLOCKS)
+stage-slack:
+	$(call analysis_session,stage_slack_setup,ANALYSIS_NAME=stage_slack_setup ANALYSIS_CORNER=slow $(ANALYSIS_OPENROAD) scripts/stage_slack.tcl)
+
+stage-hold:
+	$(call analysis_session,stage_slack_hold,ANALYSIS_NAME=stage_slack_hold ANALYSIS_CORNER=fast $(ANALYSIS_OPENROAD) scripts/stage_slack.tcl)
 
 hold-buffers:
 	$(call analysis_session,hold_buffers,$(ANALYSIS_OPENROAD) scripts/hold_buffers.tcl)

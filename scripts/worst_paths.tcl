@@ -2,6 +2,7 @@
 # worst_paths.tcl : worst endpoints of a routed database, classed
 # ----------------------------------------------------------------------------
 source flow/settings.tcl
+source scripts/units.tcl
 
 proc setting {name default} {
   expr {[info exists ::env($name)] ? $::env($name) : $default}
@@ -12,13 +13,16 @@ set corner  [setting ANALYSIS_CORNER slow]
 set odb     [setting ANALYSIS_ODB build/flow/11_final.odb]
 set spef    [setting ANALYSIS_[string toupper $corner]_SPEF build/flow/views/dmtrx_$corner.spef]
 set out_dir [setting ANALYSIS_OUT build/analysis]
+# A placed checkpoint is read with placement parasitics (ANALYSIS_*_SPEF
+# set to placement) and, before the tree, with ideal clocks.
+set clocking [setting ANALYSIS_CLOCKS propagated]
 set count   20
 
 # Setup is read at the slow corner and hold at the fast one.
 set delay [dict get {slow max fast min} $corner]
 set check [dict get {max setup min hold} $delay]
 
-foreach file [list $odb $spef constraints/dmtrx_$mode.sdc] {
+foreach file [list $odb {*}[expr {$spef eq "placement" ? "" : $spef}] constraints/dmtrx_$mode.sdc] {
   if {![file readable $file]} {
     error "worst paths: $file is missing"
   }
@@ -69,11 +73,21 @@ set_thread_count 4
 # as it is read, so the parasitics are read ahead of it. They are read
 # again afterwards, because the loads that the SDC sets do not reach nets
 # whose reduced models the arrival query has already made.
-read_spef $spef
-set ::clock_tree_built 1
+if {$spef eq "placement"} {
+  estimate_parasitics -placement
+} else {
+  read_spef $spef
+}
+if {$clocking eq "propagated"} {
+  set ::clock_tree_built 1
+}
 read_constraints constraints/dmtrx_$mode.sdc
-read_spef $spef
-set_propagated_clock [all_clocks]
+if {$spef ne "placement"} {
+  read_spef $spef
+}
+if {$clocking eq "propagated"} {
+  set_propagated_clock [all_clocks]
+}
 
 # Every clock gate must pass a rising edge. The timer gives INF where none
 # arrives.
@@ -132,46 +146,6 @@ proc crpr {launch capture} {
     return 0.0
   }
   expr {[get_property $common arrival_max_rise] - [get_property $common arrival_min_rise]}
-}
-
-set units {
-  u_fft.u_rotate         "FFT rotator"
-  u_fft.u_twiddle        "FFT twiddle"
-  u_fft.u_stage*.line    "FFT delay line"
-  u_fft                  "FFT butterfly"
-  u_loader               "loading engine"
-  u_tone.u_equalizer     "equalizer"
-  u_tone.u_lms           "LMS update"
-  u_tone.u_demapper      "demapper"
-  u_tone.u_snr_estimator "SNR estimator"
-  u_tone.u_control       "tone control"
-  u_tone                 "tone processor"
-  u_kk                   "KK front end"
-  u_afe                  "ADC capture"
-  u_gearbox              "gearbox"
-  u_packer               "packer"
-  u_oam                  "OAM link"
-  u_regport              "register port"
-  u_regbank              "register bank"
-}
-
-# The unit of a register path: of the two ends, the one in the deeper unit
-proc unit_of {start end} {
-  set best ""
-  set depth -1
-  foreach name [list $end $start] {
-    foreach {prefix label} $::units {
-      if {[string match $prefix* $name]} {
-        set levels [llength [split $prefix .]]
-        if {$levels > $depth} {
-          set best $label
-          set depth $levels
-        }
-        break
-      }
-    }
-  }
-  expr {$best eq "" ? "register to register" : $best}
 }
 
 proc class_of {start_pin end_pin start_inst end_inst launch_tree capture_tree} {
