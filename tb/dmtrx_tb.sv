@@ -119,6 +119,17 @@ module dmtrx_tb;
   // Capture clocking: scan_mode at 1, every domain on scan_clk
   bit     capture = 1'b0;
 
+  // clk_oam falls at 4.9 ns and every 6.4 ns after, in every speed grade
+  localparam real OAM_PERIOD_NS = 6.4;
+  localparam real OAM_FALL_NS   = 4.9;
+
+  // Supported clk_dsp periods. A gap word moves the samples behind it by 8
+  // clk_dsp periods less 6.4 ns against clk_oam, 0.16 to 0.72 ns in this
+  // range, so that the swap-deadline search cannot step over a clk_dsp cycle
+  // and sweeps a whole clk_oam period in at most 42 words.
+  localparam real PERIOD_MIN_NS = 0.82;
+  localparam real PERIOD_MAX_NS = 0.89;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 0.8889;
@@ -1572,6 +1583,8 @@ module dmtrx_tb;
     real window_low;
     real window_high;
     real edge_time;
+    real step;
+    int words;
     bit found;
     longint deadline;
 
@@ -1598,12 +1611,15 @@ module dmtrx_tb;
       ready_release_ns = 0.0;
       return;
     end
+    // Enough gap words to move the symbol start over one clk_oam period
+    step = 8.0 * period_ns - OAM_PERIOD_NS;
+    words = int'($ceil(OAM_PERIOD_NS / step)) + 1;
     found = 1'b0;
-    for (int gaps = 0; gaps < 10 && !found; gaps++) begin
+    for (int gaps = 0; gaps < words && !found; gaps++) begin
       start = word_cycle(source) + 8 * gaps;
       window_low = cycle_time(start + offset) + 0.05;
       window_high = cycle_time(start + offset + 1) - 0.05;
-      edge_time = 4.9 + 6.4 * $ceil((window_low - 4.9) / 6.4);
+      edge_time = OAM_FALL_NS + OAM_PERIOD_NS * $ceil((window_low - OAM_FALL_NS) / OAM_PERIOD_NS);
       if (edge_time < window_high) begin
         found = 1'b1;
         gap_at_source = source;
@@ -1612,7 +1628,7 @@ module dmtrx_tb;
       end
     end
     if (!found) begin
-      fail("swap deadline: no clk_oam edge found for the release");
+      fail($sformatf("swap deadline: no clk_oam edge found for the release in %0d gap words", words));
       return;
     end
 
@@ -2725,6 +2741,11 @@ module dmtrx_tb;
     end
     #1;
     $display("run %s, %s period %0.4f ns", test_name, capture ? "scan_clk" : "clk_dsp", period_ns);
+    if (!capture && (period_ns < PERIOD_MIN_NS || period_ns > PERIOD_MAX_NS)) begin
+      fail($sformatf("clk_dsp period %0.4f ns is outside the bench's range of %0.2f to %0.2f ns",
+                     period_ns, PERIOD_MIN_NS, PERIOD_MAX_NS));
+      finish_run();
+    end
 
     // Each run's own length with some room, so that a hung run ends soon
     case (test_name)
