@@ -35,6 +35,9 @@ BENCH_SOURCES = [
 
 CYCLE_BOUND = 16384
 
+# clk_dsp period of the bench, the base grade's unless the environment sets it
+CLK_DSP_PS = float(os.environ.get("DMTRX_CLK_DSP_PS", "888.889"))
+
 
 # ============================================================================
 # Snapshots
@@ -192,8 +195,8 @@ def bench(tmp_path_factory):
 
 
 def run_bench(bench, *plusargs):
-    result = subprocess.run([str(bench), *plusargs], capture_output=True, text=True,
-                            cwd=ROOT, timeout=120)
+    result = subprocess.run([str(bench), *plusargs, f"+clk_dsp_ps={CLK_DSP_PS}"], capture_output=True,
+                            text=True, cwd=ROOT, timeout=120)
     lines = result.stdout.splitlines()
     errors = [line for line in lines if line.startswith("ERROR")]
     assert not errors, "\n".join(errors[:20])
@@ -291,7 +294,8 @@ def four_state_bench(tmp_path_factory):
 @pytest.mark.parametrize("run", ["regs", "resets"])
 def test_four_state(four_state_bench, run):
     # Every flop and memory bit starts unknown under Icarus
-    result = subprocess.run(["vvp", "-n", str(four_state_bench), f"+test={run}", "+seed=21"],
+    result = subprocess.run(["vvp", "-n", str(four_state_bench), f"+test={run}", "+seed=21",
+                             f"+clk_dsp_ps={CLK_DSP_PS}"],
                             capture_output=True, text=True, cwd=ROOT, timeout=120)
     lines = result.stdout.splitlines()
     assert not [line for line in lines if line.startswith("ERROR")], result.stdout[-3000:]

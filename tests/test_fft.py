@@ -1,6 +1,7 @@
 # ----------------------------------------------------------------------------
 # test_fft.py : FFT model precision and RTL against the model
 # ----------------------------------------------------------------------------
+import os
 import shutil
 import subprocess
 import sys
@@ -16,6 +17,9 @@ if str(ROOT) not in sys.path:
 from model import fft  # noqa: E402
 
 BUILD = ROOT / "build" / "fft" / "test"
+
+# clk_dsp period of the bench, the base grade's unless the environment sets it
+CLK_DSP_PS = float(os.environ.get("DMTRX_CLK_DSP_PS", "888.889"))
 FULL_SCALE = 1 << 13
 CREST_DB = 12.0
 
@@ -229,8 +233,8 @@ def test_rtl_matches_model():
                "-CFLAGS", "-O1"] + bench_sources()
     build = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
     assert build.returncode == 0, build.stdout + build.stderr
-    result = subprocess.run([str(object_dir / "fft_tb"), f"+vectors={vectors}"], cwd=ROOT,
-                            capture_output=True, text=True, timeout=120)
+    result = subprocess.run([str(object_dir / "fft_tb"), f"+vectors={vectors}", f"+clk_dsp_ps={CLK_DSP_PS}"],
+                            cwd=ROOT, capture_output=True, text=True, timeout=120)
     check_bench_output(result)
 
 
@@ -243,6 +247,6 @@ def test_rtl_matches_model_four_state():
     build = subprocess.run(["iverilog", "-g2012", "-s", "fft_tb", "-o", str(image)] + bench_sources(),
                            cwd=ROOT, capture_output=True, text=True)
     assert build.returncode == 0, build.stdout + build.stderr
-    result = subprocess.run(["vvp", "-n", str(image), f"+vectors={vectors}"], cwd=ROOT,
-                            capture_output=True, text=True, timeout=120)
+    result = subprocess.run(["vvp", "-n", str(image), f"+vectors={vectors}", f"+clk_dsp_ps={CLK_DSP_PS}"],
+                            cwd=ROOT, capture_output=True, text=True, timeout=120)
     check_bench_output(result)

@@ -19,6 +19,9 @@ BUILD = ROOT / "build" / "front"
 CARRIER = tx.DEFAULT_CARRIER
 BAND = np.arange(1, 256)
 
+# clk_dsp period of the bench, the base grade's unless the environment sets it
+CLK_DSP_PS = float(os.environ.get("DMTRX_CLK_DSP_PS", "888.889"))
+
 
 def _bring_up_bits():
     bits = np.full(tx.TONES, 7)
@@ -365,9 +368,9 @@ def _scenario(taps, seed, phase):
     points = tx.random_points(rng, symbols, _bring_up_bits())
     sent = tx.transmit(points, sample_offset=lead, rng=rng)
     cycles = 16000
-    # 34 cycles of 888.889 ps make the 30 ns minimum. A reset input released
-    # in cycle r leaves its synchronizer in cycle r + 2.
-    reset_length = 34
+    # The 30 ns minimum in whole clk_dsp cycles, 34 at the base grade. A reset
+    # input released in cycle r leaves its synchronizer in cycle r + 2.
+    reset_length = int(np.ceil(30000.0 / CLK_DSP_PS))
     dsp_reset = 11005
     dsp_released = dsp_reset + reset_length + 2
     events = {"first": 0, "offset": 4603, "afe_reset": 7000 + phase, "afe_offset": 7700,
@@ -456,7 +459,7 @@ def test_rtl_matches_model(phase, taps=49):
     _write_vectors(stimulus, expected, taps, directory)
     result = subprocess.run([str(binary), f"+stimulus={directory / 'stimulus.hex'}",
                              f"+expected={directory / 'expected.hex'}",
-                             f"+cycles={len(expected['kk_valid'])}"],
+                             f"+cycles={len(expected['kk_valid'])}", f"+clk_dsp_ps={CLK_DSP_PS}"],
                             cwd=ROOT, capture_output=True, text=True, timeout=120)
     print(result.stdout[-2000:])
     lines = result.stdout.splitlines()

@@ -1,6 +1,7 @@
 # ----------------------------------------------------------------------------
 # test_tone.py : tone processor and packer against their models
 # ----------------------------------------------------------------------------
+import os
 import random
 import subprocess
 import sys
@@ -22,6 +23,9 @@ from model.tone import (  # noqa: E402
     TONE_OUT_CYCLE, SNAPSHOT_WRITE_CYCLE, FRAME_EVENT_CYCLE, PACKER_OUT_CYCLE)
 
 BUILD = ROOT / 'build' / 'tone'
+
+# clk_dsp period of the bench, the base grade's unless the environment sets it
+CLK_DSP_PS = float(os.environ.get('DMTRX_CLK_DSP_PS', '888.889'))
 
 SOURCES = [
     'tb/unit/tone_tb.sv',
@@ -352,7 +356,8 @@ def bench_binary():
 def run_bench(binary, scenario, name):
     stimulus = BUILD / f'{name}.hex'
     scenario.write(stimulus)
-    completed = subprocess.run([str(binary), f'+stimulus={stimulus}', f'+cycles={scenario.now()}'],
+    completed = subprocess.run([str(binary), f'+stimulus={stimulus}', f'+cycles={scenario.now()}',
+                                f'+clk_dsp_ps={CLK_DSP_PS}'],
                                capture_output=True, text=True, check=False, timeout=120)
     lines = completed.stdout.splitlines()
     assert any(line.startswith('BENCH PASS') for line in lines), completed.stdout[-2000:]

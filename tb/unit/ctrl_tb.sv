@@ -11,8 +11,19 @@ module ctrl_tb;
   logic clk_dsp = 1'b0;
   logic clk_oam = 1'b0;
   logic clk_reg = 1'b0;
+  real  dsp_period = 0.0;
 
-  always #444.4445 clk_dsp = ~clk_dsp;
+  // clk_dsp at +clk_dsp_ps, or at the base 888.889 ps
+  initial begin
+    if (!$value$plusargs("clk_dsp_ps=%f", dsp_period)) dsp_period = 888.889;
+    if (dsp_period <= 0.0) begin
+      $display("BENCH FAIL (clk_dsp period of %0.3f ps)", dsp_period);
+      $finish;
+    end else begin
+      forever #(dsp_period / 2.0) clk_dsp = ~clk_dsp;
+    end
+  end
+
   always #3200     clk_oam = ~clk_oam;
   always #5000     clk_reg = ~clk_reg;
 
@@ -1377,10 +1388,10 @@ module ctrl_tb;
 
     // A reset in each clk_dsp cycle of a write to LOAD_ACTIVE
     for (int delay = 0; delay < 90; delay++) begin
-      access_under_reset(1'b1, 2000 + delay * 889);
+      access_under_reset(1'b1, 2000 + delay * int'(dsp_period));
     end
     for (int delay = 0; delay < 90; delay++) begin
-      access_under_reset(1'b0, 2000 + delay * 889);
+      access_under_reset(1'b0, 2000 + delay * int'(dsp_period));
     end
 
     // Registers are kept over a clk_reg reset

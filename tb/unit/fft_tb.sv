@@ -1,7 +1,7 @@
 // ----------------------------------------------------------------------------
 // fft_tb.sv : unit testbench of the FFT against model vectors
 // ----------------------------------------------------------------------------
-`timescale 1ns/1ps
+`timescale 1ns/1fs
 
 module fft_tb;
 
@@ -65,10 +65,20 @@ module fft_tb;
     $readmemh({directory, "/expected.hex"}, expected, 0, output_total - 1);
   end
 
-  // Clock
+  // Clock, +clk_dsp_ps or the base 888.889 ps
+  real period = 0.0;
+
   initial begin
     clk = 1'b0;
-    forever #0.444 clk = ~clk;
+    if (!$value$plusargs("clk_dsp_ps=%f", period)) begin
+      period = 888.889;
+    end
+    if (period <= 0.0) begin
+      $display("BENCH FAIL clk_dsp period of %0.3f ps", period);
+      $fatal(1, "period");
+    end else begin
+      forever #(period / 2000.0) clk = ~clk;
+    end
   end
 
   // Stimulus of cycle n is on the inputs between edges n and n+1, and
@@ -154,7 +164,8 @@ module fft_tb;
 
   // Watchdog
   initial begin
-    #(1.0 * MAX_CYCLES + 1000.0);
+    wait (period > 0.0);
+    #(period / 1000.0 * MAX_CYCLES + 1000.0);
     $display("BENCH FAIL watchdog");
     $fatal(1, "watchdog");
   end

@@ -1,14 +1,12 @@
 // ----------------------------------------------------------------------------
 // front_tb.sv : unit bench of AFE capture, gearbox and KK front end
 // ----------------------------------------------------------------------------
-`timescale 1ps/1ps
+`timescale 1ps/1fs
 
 module front_tb #(
   parameter int TAPS = 49
 );
 
-  localparam int PERIOD     = 888;
-  localparam int HALF       = PERIOD / 2;
   localparam int MAX_CYCLES = 65536;
 
   // --------------------------------------------------------------------------
@@ -29,6 +27,9 @@ module front_tb #(
   // --------------------------------------------------------------------------
   // Clocks, clk_afe rising with every eighth clk_dsp edge
   // --------------------------------------------------------------------------
+  // Edge t of clk_dsp is placed at t periods from time 0, so that the drive
+  // and check times below never drift against it.
+  real  period = 0.0;
   logic clk_dsp;
   logic clk_afe;
   int   edge_count;
@@ -37,10 +38,11 @@ module front_tb #(
     clk_dsp    = 1'b0;
     clk_afe    = 1'b0;
     edge_count = 0;
+    wait (period > 200.0);
     forever begin
-      #HALF;
+      #(period * (real'(edge_count) + 0.5) - $realtime);
       clk_dsp = 1'b0;
-      #HALF;
+      #(period * real'(edge_count + 1) - $realtime);
       edge_count = edge_count + 1;
       clk_dsp = 1'b1;
       if (edge_count % 8 == 0) begin
@@ -217,6 +219,12 @@ module front_tb #(
   endtask
 
   initial begin
+    if (!$value$plusargs("clk_dsp_ps=%f", period)) begin
+      period = 888.889;
+    end
+    if (period <= 200.0) begin
+      $fatal(1, "front_tb: +clk_dsp_ps=%0.3f leaves no room to drive and check in a cycle", period);
+    end
     if (!$value$plusargs("stimulus=%s", stimulus_file)) begin
       $fatal(1, "front_tb: +stimulus=FILE is required");
     end
@@ -235,16 +243,15 @@ module front_tb #(
     // Cycle t is checked 50 ps before edge t + 1 and driven 100 ps after
     // edge t. Cycle 0 comes before the first edge, when no reset has acted.
     apply(0);
-    #(PERIOD - 50);
     for (int cycle = 0; cycle < cycles; cycle++) begin
+      #(period * real'(cycle + 1) - 50.0 - $realtime);
       if (cycle > 0) begin
         check(cycle);
       end
-      #150;
+      #(period * real'(cycle + 1) + 100.0 - $realtime);
       if (cycle + 1 < cycles) begin
         apply(cycle + 1);
       end
-      #(PERIOD - 150);
     end
 
     $display("front_tb: %0d cycles, %0d gearbox samples, %0d KK samples, %0d mismatches",

@@ -4,7 +4,7 @@
 // Each line of the stimulus file drives the inputs for one clk_dsp cycle.
 // The bench prints every output event with its cycle, for comparison with
 // the model by the unit test.
-`timescale 1ns/1ps
+`timescale 1ns/1fs
 
 module tone_tb;
 
@@ -17,9 +17,20 @@ module tone_tb;
   logic clk;
   logic rst;
 
+  // Clock, +clk_dsp_ps or the base 888.889 ps
+  real period = 0.0;
+
   initial begin
     clk = 1'b0;
-    forever #0.5 clk = !clk;
+    if (!$value$plusargs("clk_dsp_ps=%f", period)) begin
+      period = 888.889;
+    end
+    if (period <= 0.0) begin
+      $display("BENCH FAIL clk_dsp period of %0.3f ps", period);
+      $finish;
+    end else begin
+      forever #(period / 2000.0) clk = !clk;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -297,7 +308,8 @@ module tone_tb;
 
   // Watchdog
   initial begin
-    #(MAX_CYCLES * 1.0 + 100.0);
+    wait (period > 0.0);
+    #(period / 1000.0 * MAX_CYCLES + 100.0);
     $display("BENCH FAIL watchdog");
     $finish;
   end
