@@ -31,6 +31,15 @@ clk_reg    10 ns                              first edge at 3.3 ns
 scan_clk   held at 0                          scan_mode, scan_en and scan_in held at 0
 =========  =================================  =========================================
 
+The bench supports clk_dsp periods from 0.82 to 0.89 ns, which take in
+the 1.125 GHz grade (0.8889 ns) and the 1.2 GHz grade (0.8333 ns, with
+clk_afe at 6.6664 ns). The range is set by the swap_deadline search
+(section 2.3). A functional run given a period outside it ends at once with
+``BENCH FAIL`` and the range. The unit benches under tb/unit take the
+clk_dsp period as ``+clk_dsp_ps``, 888.889 ps by default, and the unit
+tests pass them the value of the environment variable DMTRX_CLK_DSP_PS,
+also 888.889 when it is not set.
+
 The capture_clocking run is the exception. It holds scan_mode at 1 and
 scan_en at 0 from power-up, runs scan_clk at 10 ns (the 100 MHz of the
 interface specification) with its first edge at 0.5 ns, and holds the four
@@ -43,7 +52,7 @@ Every reset pulse is 30 ns, the minimum of the interface specification,
 section 3. Inputs change half a period after the edge that samples them,
 and outputs are read half a period after the edge that sets them. No
 output is judged before its domain's reset has acted. A watchdog ends a run
-at about 1.7 times its normal length.
+at 1.5 to 2 times its normal length in clk_dsp cycles, at either grade.
 
 1.2 Vector sets
 ---------------
@@ -280,13 +289,18 @@ first S is 4 after the wrap. The sink holds oam_ready before word 257, so
 the engine cannot offer the check word, reads S from SWAP_SYMBOL and
 releases ready in a chosen clk_dsp cycle relative to the edge that samples
 the first word of symbol S - L - 1. Gap words ahead of that symbol move its
-count 0 by 8 cycles at a time against the 7.2-cycle clk_oam grid, so that
-any cycle can be hit. A coarse pass in steps of 4 cycles and a fine pass
-in steps of 1 must show every committed release before every late one, and
-a committed and a late release one cycle apart. For each message the far
-end's view must agree with the receiver: a committed check word means a
-swap at frame S (the frame sizes change there) and acceptance before the
-count reaches S - L, and an inverted one means no swap and a resend.
+count 0 by 8 cycles each, which is 8 clk_dsp periods less 6.4 ns against
+the clk_oam edges (0.711 ns at 0.8889 ns, 0.266 ns at 0.8333 ns). The bench
+tries up to ceil(6.4 / step) + 1 words, 10 and 26 at those periods, so that
+the shifts cover a whole clk_oam period and any cycle can be hit. Outside
+the range of section 1.1 the step is either so small that the sweep takes
+too many words, or larger than the clk_dsp cycle that it must hit. A coarse
+pass in steps of 4 cycles and a fine pass in steps of 1 must show every
+committed release before every late one, and a committed and a late release
+one cycle apart. For each message the far end's view must agree with the
+receiver: a committed check word means a swap at frame S (the frame sizes
+change there) and acceptance before the count reaches S - L, and an
+inverted one means no swap and a resend.
 
 The run writes ENERGY_BUDGET 0xFFFFFFFF from the set before the first
 start, so that the coarse pass's table (BIT_TARGET 1,792, 1,287 bits) and
@@ -548,6 +562,33 @@ the reset value whatever was written, engine, swap_deadline and loading
 failed at their first table, while resets and registers passed, since the
 register itself kept the written value. The generator stops when either
 set's tables are made at the reset value.
+
+The bench was also run at the 1.2 GHz grade, from a copy of design.json
+with clk_dsp at 0.8333 ns and clk_afe at 6.6664 ns and a configuration that
+includes that grade's limits. Every run passed at both periods (``PASS
+bench 19 of 19 items passed``), and so did the bench of section 1.5. The
+unit tests passed 129 of 129 with DMTRX_CLK_DSP_PS at 888.889 and at 833.3.
+The figures that differ between the grades are listed below.
+
+=============  ==================================  ==================================
+Run            0.8889 ns                           0.8333 ns
+=============  ==================================  ==================================
+workload       3,705.8 Mb/s, latency 1,145 cycles  3,953.1 Mb/s, latency 1,145 cycles
+swap_deadline  committed at -5 cycles, late at     committed at -5 cycles, late at
+               -4, search over 10 gap words        -4, search over 26 gap words
+engine         headers 33 to 54 cycles after the   headers 36 to 51 cycles after the
+               model                               model
+tap_write      57 writes, 14 planned within the    57 writes, 16 planned within the
+               update                              update
+=============  ==================================  ==================================
+
+At 0.8889 ns every run prints what it printed before the search was sized
+from the period. Every run also passed at 0.82 and 0.89 ns, the ends of the
+range. A functional run at 0.80 or 0.95 ns ended at its start with
+``BENCH FAIL`` and the range. With the search held to 10 words,
+swap_deadline failed at 0.8333 ns with ``no clk_oam edge found for the
+release in 10 gap words``, because 10 words then move the symbol over only
+2.7 ns of the clk_oam period.
 
 3.2 Mutants
 -----------
