@@ -34,12 +34,15 @@ if {$clocking ni {ideal propagated}} {
 # ----------------------------------------------------------------------------
 # Libraries, database, parasitics and constraints
 # ----------------------------------------------------------------------------
+# Wires as the flow estimates them, clock nets on M5 as in the tree stage
 read_checkpoint $odb $corner
-estimate_parasitics -placement
 if {$clocking eq "propagated"} {
   set ::clock_tree_built 1
 }
 read_constraints constraints/dmtrx_$mode.sdc
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 if {$clocking eq "propagated"} {
   set_propagated_clock [all_clocks]
 }

@@ -73,21 +73,27 @@ set_thread_count 4
 # as it is read, so the parasitics are read ahead of it. They are read
 # again afterwards, because the loads that the SDC sets do not reach nets
 # whose reduced models the arrival query has already made.
-if {$spef eq "placement"} {
-  estimate_parasitics -placement
-} else {
+#
+# Placement parasitics are estimated as the flow does, after the SDC, with
+# clock nets on M5 as in the tree stage.
+if {$spef ne "placement"} {
   read_spef $spef
 }
 if {$clocking eq "propagated"} {
   set ::clock_tree_built 1
 }
 read_constraints constraints/dmtrx_$mode.sdc
-if {$spef ne "placement"} {
+if {$spef eq "placement"} {
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+} else {
   read_spef $spef
 }
 if {$clocking eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
+report_worst_slack -max -digits 2
 
 # Every clock gate must pass a rising edge. The timer gives INF where none
 # arrives.
@@ -241,7 +247,11 @@ proc describe {path_end} {
   set skew ""
   set data_delay ""
   set leaves ""
-  if {$clocked} {
+  if {$clocked && $::clocking eq "ideal"} {
+    set launch_latency 0.0
+    set skew $capture_latency
+    set data_delay $arrival
+  } elseif {$clocked} {
     set launch_latency [get_property [lindex $launch 0] arrival_[expr {$check eq "setup" ? "max" : "min"}]_rise]
     set credit [crpr $launch $capture]
     # positive: the capturing clock arrives later
