@@ -8,8 +8,10 @@
 
 GRADE         := build/g1200
 GRADE_DESIGN  := $(GRADE)/design.json
+# The SDC periods equal the design file's targets, which sign-off holds as
+# the longest allowed: 833.3 ps is 1,200.05 MHz.
 GRADE_CLOCKS  := clk_dsp=0.8333 clk_afe=6.6664
-GRADE_PERIODS := CLK_DSP_PERIOD_PS=833.333 CLK_AFE_PERIOD_PS=6666.664
+GRADE_PERIODS := CLK_DSP_PERIOD_PS=833.3 CLK_AFE_PERIOD_PS=6666.4
 
 # A sub-make with FLOW=$(GRADE) runs the flow's own stage rules.
 ifneq ($(FLOW),$(GRADE))

@@ -23,12 +23,12 @@ gds   = "build/g1200/11_final.gds"
 [[mode]]
 name = "func"
 sdc  = ["constraints/dmtrx_func.sdc"]
-vars = { CLK_DSP_PERIOD_PS = "833.333", CLK_AFE_PERIOD_PS = "6666.664" }
+vars = { CLK_DSP_PERIOD_PS = "833.3", CLK_AFE_PERIOD_PS = "6666.4" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/dmtrx_shift.sdc"]
-vars = { CLK_DSP_PERIOD_PS = "833.333", CLK_AFE_PERIOD_PS = "6666.664" }
+vars = { CLK_DSP_PERIOD_PS = "833.3", CLK_AFE_PERIOD_PS = "6666.4" }
 
 # ============================================================================
 # Scan ports in functional mode
