@@ -252,3 +252,30 @@ placement, each SI is looped to its own QN.
 In functional mode each scan port is held to a fifth of its chain's clock
 period against that clock. In shift mode every data port is held to a
 fifth of the scan_clk period against scan_clk.
+
+9.8 Speed grades
+----------------
+
+The block has a base grade at 1.125 GHz and a 1,200 MHz grade, with the
+same RTL function (release 1.1), outline, pins, modes and port budgets.
+The functional-mode SDC takes the clk_dsp and clk_afe periods from the
+environment variables CLK_DSP_PERIOD_PS and CLK_AFE_PERIOD_PS, whose
+defaults are the base grade's, and sets clk_afe's setup uncertainty to 3% of
+its period, rounded up to 0.1 ps. The shift-mode SDC clocks every register
+by scan_clk and has no clk_dsp or clk_afe period. The grades' clocks are
+given in the following table.
+
+==========  ============  ============  ==================
+Grade       clk_dsp       clk_afe       clk_afe setup
+                                        uncertainty
+==========  ============  ============  ==================
+base        888.889 ps    7,111.112 ps  213.4 ps
+1,200 MHz   833.3 ps      6,666.4 ps    200.0 ps
+==========  ============  ============  ==================
+
+The SDC periods of the 1,200 MHz grade equal its design file's targets,
+which sign-off holds as the longest allowed, so the grade runs at
+1,200.05 MHz. Its clk_dsp budgets are 55.6 ps shorter than those of the
+table in section 9.6: 713 ps register to register and across the gearbox,
+538 ps from a macro read, 691 ps into a macro and 381 ps to the FEC
+outputs. The other budgets stand.
