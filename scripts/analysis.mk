@@ -10,6 +10,8 @@ ANALYSIS_SLOW_SPEF ?= $(ANALYSIS_FLOW)/views/dmtrx_slow.spef
 ANALYSIS_FAST_SPEF ?= $(ANALYSIS_FLOW)/views/dmtrx_fast.spef
 ANALYSIS_LOGS      ?= $(ANALYSIS_FLOW)/logs
 ANALYSIS_OUT       ?= build/analysis
+ANALYSIS_UNDER     ?= 55.6
+ANALYSIS_CLOCK     ?= clk_dsp
 ANALYSIS_OPENROAD  := timeout 1800 openroad -no_init -no_splash -threads 4 -exit
 
 export ANALYSIS_ODB ANALYSIS_SLOW_SPEF ANALYSIS_FAST_SPEF ANALYSIS_LOGS ANALYSIS_OUT
@@ -25,13 +27,18 @@ define analysis_session
 	@cat $(ANALYSIS_OUT)/$(1).txt
 endef
 
-.PHONY: worst-paths hold-buffers
+.PHONY: worst-paths slack-histogram hold-buffers
 
 # setup at SS in func mode, hold at FF in func and shift mode
 worst-paths:
 	$(call analysis_session,worst_paths_func_slow,ANALYSIS_MODE=func ANALYSIS_CORNER=slow $(ANALYSIS_OPENROAD) scripts/worst_paths.tcl)
 	$(call analysis_session,worst_paths_func_fast,ANALYSIS_MODE=func ANALYSIS_CORNER=fast $(ANALYSIS_OPENROAD) scripts/worst_paths.tcl)
 	$(call analysis_session,worst_paths_shift_fast,ANALYSIS_MODE=shift ANALYSIS_CORNER=fast $(ANALYSIS_OPENROAD) scripts/worst_paths.tcl)
+
+# endpoints of one clock under a setup slack at SS, by unit and class
+slack-histogram:
+	$(call analysis_session,slack_histogram_func_slow,ANALYSIS_MODE=func ANALYSIS_CORNER=slow \
+	  ANALYSIS_UNDER=$(ANALYSIS_UNDER) ANALYSIS_CLOCK=$(ANALYSIS_CLOCK) $(ANALYSIS_OPENROAD) scripts/worst_paths.tcl)
 
 hold-buffers:
 	$(call analysis_session,hold_buffers,$(ANALYSIS_OPENROAD) scripts/hold_buffers.tcl)

@@ -7,17 +7,22 @@ proc setting {name default} {
   expr {[info exists ::env($name)] ? $::env($name) : $default}
 }
 
-set mode    [setting ANALYSIS_MODE func]
-set corner  [setting ANALYSIS_CORNER slow]
-set odb     [setting ANALYSIS_ODB build/flow/11_final.odb]
-set spef    [setting ANALYSIS_[string toupper $corner]_SPEF build/flow/views/dmtrx_$corner.spef]
-set out_dir [setting ANALYSIS_OUT build/analysis]
-set count   20
+set mode            [setting ANALYSIS_MODE func]
+set corner          [setting ANALYSIS_CORNER slow]
+set odb             [setting ANALYSIS_ODB build/flow/11_final.odb]
+set spef            [setting ANALYSIS_[string toupper $corner]_SPEF build/flow/views/dmtrx_$corner.spef]
+set out_dir         [setting ANALYSIS_OUT build/analysis]
+set threshold       [setting ANALYSIS_UNDER ""]
+set threshold_clock [setting ANALYSIS_CLOCK clk_dsp]
+set count           20
 
 # Setup is read at the slow corner and hold at the fast one.
 set delay [dict get {slow max fast min} $corner]
 set check [dict get {max setup min hold} $delay]
 
+if {$threshold ne "" && ![string is double -strict $threshold]} {
+  error "worst paths: ANALYSIS_UNDER=$threshold is not a slack in ps"
+}
 foreach file [list $odb $spef constraints/dmtrx_$mode.sdc] {
   if {![file readable $file]} {
     error "worst paths: $file is missing"
@@ -336,6 +341,110 @@ proc describe {path_end} {
 
   list $slack $start_name $end_name $depth $class \
     [join $reasons "; "] $launch_latency $capture_latency $skew $data_delay $hold_buffers
+}
+
+# ----------------------------------------------------------------------------
+# Endpoints under a slack, by unit and class
+# ----------------------------------------------------------------------------
+# With ANALYSIS_UNDER set, every endpoint that the clock ANALYSIS_CLOCK
+# captures with less slack than that is counted, and the worst list is not
+# written. The class needs no arrival query, so the path ends of the one
+# search stay valid throughout. The SDC sets a global named clock, so the
+# settings have longer names.
+proc top_unit {name} {
+  set parts [split $name .]
+  expr {[llength $parts] > 1 ? [lindex $parts 0] : "top level"}
+}
+
+proc tally {table key slack} {
+  upvar $table counts
+  if {[dict exists $counts $key]} {
+    lassign [dict get $counts $key] number worst
+    dict set counts $key [list [incr number] [expr {min($worst, $slack)}]]
+  } else {
+    dict set counts $key [list 1 $slack]
+  }
+}
+
+proc write_tally {channel title counts} {
+  puts $channel ""
+  puts $channel [format "%-36s %9s %9s" $title endpoints "worst ps"]
+  set rows [lsort -integer -decreasing -index 1 [lmap {key value} $counts {list $key [lindex $value 0] [lindex $value 1]}]]
+  foreach row $rows {
+    puts $channel [format "%-36s %9d %9.2f" {*}$row]
+  }
+}
+
+proc write_histogram {} {
+  global delay check mode corner odb spef out_dir threshold threshold_clock
+  set under $threshold
+  set clock $threshold_clock
+  if {[get_clocks -quiet $clock] eq ""} {
+    error "worst paths: no clock $clock in $mode mode"
+  }
+  # one path end for each path group that the clock captures in
+  set worst_ends [find_timing_paths -path_delay $delay -to [get_clocks $clock] -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $worst_ends] == 0} {
+    error "worst paths: no $check path captured by $clock"
+  }
+  set worst [tcl::mathfunc::min {*}[lmap path_end $worst_ends {ps [$path_end slack]}]]
+
+  set path_ends [find_timing_paths -path_delay $delay -group_path_count 1000000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $under -sort_by_slack]
+  set bin_width 10
+  set by_unit  [dict create]
+  set by_class [dict create]
+  set by_both  [dict create]
+  set by_bin   [dict create]
+  set total 0
+  foreach path_end $path_ends {
+    set target [$path_end target_clk]
+    if {$target eq "NULL" || [get_name $target] ne $clock} continue
+    set start_pin [get_property $path_end startpoint]
+    set end_pin   [get_property $path_end endpoint]
+    set start_name [get_full_name $start_pin]
+    set data_and_launch [[$path_end path] pins]
+    set at [lsearch -exact [lmap pin $data_and_launch {get_full_name $pin}] $start_name]
+    set launch  [lrange $data_and_launch [expr {$at + 1}] end]
+    set capture [expr {[$path_end target_clk_path] eq "NULL" ? {} : [[$path_end target_clk_path] pins]}]
+    set class [class_of $start_pin $end_pin [pin_inst $start_pin] [pin_inst $end_pin] [tree_of $launch] [tree_of $capture]]
+    set unit  [top_unit [get_full_name $end_pin]]
+    set slack [ps [$path_end slack]]
+    if {$slack >= $under} continue
+    tally by_unit  $unit $slack
+    tally by_class $class $slack
+    tally by_both  "$unit, $class" $slack
+    tally by_bin   [expr {int(floor($slack / $bin_width))}] $slack
+    incr total
+  }
+  if {$total == 0 && $worst < $under} {
+    error "worst paths: $clock has $worst ps of slack, but no endpoint under $under ps was found"
+  }
+
+  set report_file $out_dir/slack_histogram_${mode}_$corner.txt
+  set report [open $report_file w]
+  puts $report "Endpoints of $clock under $under ps $check slack, $mode mode, $corner corner"
+  puts $report "database $odb"
+  puts $report "parasitics $spef"
+  puts $report [format "worst %s slack of %s %.2f ps" $check $clock $worst]
+  puts $report "endpoints under $under ps: $total"
+  puts $report ""
+  puts $report [format "%-36s %9s" "slack ps" endpoints]
+  for {set bin [expr {int(floor($worst / $bin_width))}]} {$bin * $bin_width < $under} {incr bin} {
+    set low [expr {$bin * $bin_width}]
+    set number [expr {[dict exists $by_bin $bin] ? [lindex [dict get $by_bin $bin] 0] : 0}]
+    puts $report [format "%-36s %9d" [format "%.1f to %.1f" $low [expr {min($low + $bin_width, $under)}]] $number]
+  }
+  write_tally $report "top-level unit" $by_unit
+  write_tally $report "class" $by_class
+  write_tally $report "unit, class" $by_both
+  close $report
+  puts [exec cat $report_file]
+}
+
+if {$threshold ne ""} {
+  write_histogram
+  exit
 }
 
 # ----------------------------------------------------------------------------
