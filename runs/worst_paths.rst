@@ -217,3 +217,137 @@ registers that they feed rather than against the whole clk_dsp mean
 would lift those paths. The shift ECO session balances with scan_en
 released, but its hold repair still times with the kit's clock gate
 views, so the stage-6 endpoints stay the func session's to repair.
+
+7 Release 1.0.1 database (run 026)
+----------------------------------
+
+Release 1.0.1 is commit 301b549, and run 026 built it from a clean
+checkout into the same final database, byte for byte, as run 025. The
+three sessions were run on that database and its own SS and FF
+parasitics with ``make worst-paths ANALYSIS_FLOW=<run 026's build/flow>``,
+using the scripts of section 6 unchanged. The figures in this section
+come from that analysis of the run 026 database, and its reports are
+committed as runs/026_worst_paths.txt in the form of the run 024 reports.
+The worst slacks are compared with run 024 and with the sign-off of run
+025 in the following table, in ps.
+
+===============  =======  =======  ========  ===============================================
+Session          Run 024  Run 026  Sign-off  Classes of the 20 worst endpoints, run 026
+===============  =======  =======  ========  ===============================================
+setup, func, SS  +20.55   +7.01    +7.0      7 loading engine, 5 equalizer, 4 LMS update,
+                                             2 FFT butterfly, 1 FFT rotator, 1 KK
+hold, func, FF   +4.22    +5.25    +5.2      9 FFT delay line, 8 FFT butterfly, 1 chain hop,
+                                             1 macro write, 1 KK
+hold, shift, FF  +4.22    +5.25    +5.2      8 FFT delay line, 5 FFT butterfly,
+                                             4 register crossing, 1 chain hop,
+                                             1 synchronizer, 1 KK
+===============  =======  =======  ========  ===============================================
+
+The netlist of run 025 is another mapping of the same RTL, so the whole
+layout moved and the lists are new ones rather than run 024's with other
+slacks. The worst setup endpoint is u_loader.check_q[15], as in run 019,
+now launched by u_tone.load_b_q[0] through 9 MAJ cells at 331.5 ps and
+captured at 275.1 ps, 36.3 ps early. In run 024 it stood seventh at
++26.40 ps with 17.5 ps of skew. This one path sets the release margin,
+because the next endpoint has +22.17 ps.
+
+Eleven of the twenty setup endpoints lose 15 ps or more to an early
+capture clock, and nine lose less and are set by their logic. The
+following table gives each class with its endpoints and what limits them.
+
+==============  =========  ========  ============================================================
+Class           Endpoints  Worst ps  Limit
+==============  =========  ========  ============================================================
+loading engine  7          +7.01     check_q[15] 36.3 ps early. The divider's dividend_q bits
+                                     (7 AO21), over2_q and the exp2 adder have 7 to 9 ps of skew.
+LMS update      4          +22.17    tap_component_q[8] drives with 123 ps of clock-to-output,
+                                     into AO21 chains of 5 to 8 cells, 10 to 29 ps early.
+equalizer       5          +23.11    select_high_q, select_low_q and beat_first_q launch at 346
+                                     to 352 ps into row adders at 266 ps, 59 to 66 ps early.
+                                     Two rows start at beat_first_i, 14 and 18 ps early.
+KK front end    1          +25.97    11 MAJ and a 29 um wire in the CORDIC, 34.6 ps early.
+FFT butterfly   2          +27.19    rotate flops with 103 and 125 ps of clock-to-output.
+FFT rotator     1          +30.74    4 MAJ into stage9_re[0], 45.7 ps early.
+==============  =========  ========  ============================================================
+
+The equalizer rows and check_q[15] would gain most from an earlier leaf
+for their launching flops or a later one for their capture, as section 5
+proposed for run 019. The LMS and butterfly endpoints need a copy of the
+slow flop or a stronger one, whatever the tree does. The divider and exp2
+paths of the loading engine carry almost no skew, so only fewer logic
+levels would lift them.
+
+At FF the worst hold slack is +5.25 ps in both modes, 1.03 ps above run
+024. The stage-6 line tree against tap 3 still heads the list (FFT delay
+line, 34 to 37 ps of skew on 52 to 60 ps of data path). The eight FFT
+butterfly endpoints are new. Seven of them run from the stage-4 line tree
+at 165 to 170 ps into the rotate2 registers of tap 1 at 217 to 219 ps,
+with 36 to 42 ps of skew, and one from tap 0 into the stage-3 pair tree.
+The five macro writes of run 024 are down to one, and the KK endpoint is
+a pipe_parity_q hop across taps 5 and 6. In shift mode the register
+port's crossing from hold_wdata_q into access_wdata on tap 7 takes 4 of
+the 20 places at +8.49 to +10.30 ps (12 of them at about +7 ps in run
+024), and the request synchronizer's meta_q one. Sixteen of the twenty
+func endpoints sit between an FFT line clock and a register tap, with 34
+to 42 ps of skew met by the clock-to-output and at most one hold buffer,
+so a finer balance of taps 1 and 3 against the stage-4 and stage-6 line
+trees would lift most of both lists. The sessions time hold at FF only.
+Sign-off's worst shift hold, +1.6 ps at SS on the port reg_wdata[30]
+(run 025 record), is outside them.
+
+8 Setup endpoints within 55.6 ps
+--------------------------------
+
+A 1,200 MHz grade clocks clk_dsp at 833.3 ps instead of 888.9 ps, so
+every clk_dsp endpoint with less than 55.6 ps of setup slack at SS would
+fail in the same layout. ``make slack-histogram`` counts them with the
+session set-up of section 1. It runs scripts/worst_paths.tcl with
+ANALYSIS_UNDER=55.6 and ANALYSIS_CLOCK=clk_dsp, which takes every endpoint
+that clk_dsp captures under that slack, classes each as the worst list
+does and counts them by the first component of the endpoint's name and by
+class. On the run 026 database, with the parasitics of section 7, it
+counted 117 endpoints. Their slacks are spread as the following table
+shows.
+
+==============  =========
+Slack ps        Endpoints
+==============  =========
+0 to 10         1
+10 to 20        0
+20 to 30        14
+30 to 40        44
+40 to 50        30
+50 to 55.6      28
+==============  =========
+
+The endpoints are listed by top-level unit and class in the following
+table. No port, macro, synchronizer or clock crossing endpoint is among
+them. Each of the 117 is launched and captured on clk_dsp trees, and the
+SDC has no multicycle path, so each would lose the whole 55.6 ps.
+
+========  ==============  =========  ========
+Unit      Class           Endpoints  Worst ps
+========  ==============  =========  ========
+u_tone    equalizer       35         +23.11
+u_tone    LMS update      19         +22.17
+u_tone    tone control    8          +31.91
+u_tone    SNR estimator   1          +54.70
+u_loader  loading engine  31         +7.01
+u_fft     FFT rotator     15         +30.74
+u_fft     FFT butterfly   6          +27.19
+u_kk      KK front end    2          +25.97
+========  ==============  =========  ========
+
+By unit that is 63 endpoints in u_tone, 31 in u_loader, 21 in u_fft and 2
+in u_kk. The report is committed as runs/026_slack_histogram.txt. As a
+check of the count, a run with ANALYSIS_UNDER=31.25 found exactly the 20
+endpoints of section 7, with the same classes. With a missing database
+and with a threshold that is not a number, the target stopped as
+follows::
+
+   Error: worst_paths.tcl, 30 worst paths: build/no_such_build/11_final.odb is missing
+   Error: worst_paths.tcl, 25 worst paths: ANALYSIS_UNDER=fifty is not a slack in ps
+
+The count assumes that clock arrivals and parasitics stay as they are at
+the shorter period. It was not run at TT or FF, and the hold side of a
+faster grade was not looked at.
