@@ -149,6 +149,24 @@ eco-signoff: eco-budget
 	$(MAKE) --no-print-directory eco-view-checks || status=1; \
 	exit $$status
 
+# The routing check after the ECO route, shown failing. The ECO runs in its
+# own folder on a start copy in which one new gate is walled in
+# (tests/cases/eco_route_defect.tcl), and the target passes only when the
+# stage stops on the routing violations left.
+.PHONY: eco-route-check-demo
+
+ECO_DEFECT := build/eco_route_defect
+
+eco-route-check-demo:
+	rm -rf $(ECO_DEFECT)
+	mkdir -p $(ECO_DEFECT)/start
+	cp $(ECO_START)/11_final.odb $(ECO_START)/1_synth.v $(ECO_DEFECT)/start/
+	ECO_START=$(ECO_DEFECT)/start $(OPENROAD) tests/cases/eco_route_defect.tcl
+	! $(MAKE) --no-print-directory eco-budget ECO=$(ECO_DEFECT)/eco ECO_START=$(ECO_DEFECT)/start > $(ECO_DEFECT)/eco.log 2>&1
+	grep "DRT-0199" $(ECO_DEFECT)/eco/logs/eco_budget.log | tail -1
+	grep "^violation type" $(ECO_DEFECT)/eco/reports/eco_drc.rpt | sort | uniq -c
+	grep "ECO: [0-9]* routing violations left" $(ECO_DEFECT)/eco/logs/eco_budget.log
+
 # The ECO's committed views, compared by its sign-off with the ones built
 .PHONY: eco-update-views
 
