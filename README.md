@@ -104,8 +104,10 @@ SDC of each mode and the offset table. The LEF, both Liberty models and
 both SDCs are committed under `views/`, and sign-off compares them with
 the ones just built. After a flow change, `make handoff update-views`
 copies the new ones there. `make worst-paths` and `make hold-buffers`
-report the final database's worst paths and its hold buffers by class
-(runs/worst_paths.rst, runs/hold_buffers.rst).
+report the final database's worst paths and its hold buffers by class,
+and `make slack-histogram` counts the clk_dsp endpoints under a setup
+slack at SS by unit and class (runs/worst_paths.rst,
+runs/hold_buffers.rst).
 
 ## Tools
 
@@ -242,13 +244,14 @@ SIGNOFF_FLAGS=--record`. The ECO's database and views came out equal byte
 for byte to run 027's, and it ended in `SIGNOFF PASS dmtrx_eco: 30
 passed` with the own checks and the six view checks passing (3,522 s in
 all); its figures, recorded as the dmtrx_eco rows of runs/signoff.csv,
-equal run 027's.
+equal run 027's. The ECO's check for routing violations left after its
+route was seen failing in run 029, on a start database with a planted
+frame around one new gate (`make eco-route-check-demo`).
 
 Open for 1.1: the open items of 1.0.1 below stand, apart from the reset
 value. The figures of the new reset value come from the model, not from a
 bench run on the RTL at the default carrier, and review item M2 stays
-open. The ECO's check for routing violations left after its route was
-not seen failing. The ECO's views carry the flow's generated first line,
+open. The ECO's views carry the flow's generated first line,
 which names make handoff, although make eco-budget wrote them.
 
 ## Release 1.0.1
