@@ -10,6 +10,8 @@ ANALYSIS_SLOW_SPEF ?= $(ANALYSIS_FLOW)/views/dmtrx_slow.spef
 ANALYSIS_FAST_SPEF ?= $(ANALYSIS_FLOW)/views/dmtrx_fast.spef
 ANALYSIS_LOGS      ?= $(ANALYSIS_FLOW)/logs
 ANALYSIS_OUT       ?= build/analysis
+ANALYSIS_UNDER     ?= 55.6
+ANALYSIS_CLOCK     ?= clk_dsp
 ANALYSIS_OPENROAD  := timeout 1800 openroad -no_init -no_splash -threads 4 -exit
 
 ANALYSIS_CLOCKS    ?= propagated
@@ -27,7 +29,7 @@ define analysis_session
 	@cat $(ANALYSIS_OUT)/$(1).txt
 endef
 
-.PHONY: worst-paths worst-paths-setup hold-buffers stage-slack stage-hold
+.PHONY: worst-paths worst-paths-setup slack-histogram hold-buffers stage-slack stage-hold
 
 # setup at SS in func mode, hold at FF in func and shift mode
 worst-paths: worst-paths-setup
@@ -44,6 +46,11 @@ stage-slack:
 
 stage-hold:
 	$(call analysis_session,stage_slack_hold,ANALYSIS_NAME=stage_slack_hold ANALYSIS_CORNER=fast $(ANALYSIS_OPENROAD) scripts/stage_slack.tcl)
+
+# endpoints of one clock under a setup slack at SS, by unit and class
+slack-histogram:
+	$(call analysis_session,slack_histogram_func_slow,ANALYSIS_MODE=func ANALYSIS_CORNER=slow \
+	  ANALYSIS_UNDER=$(ANALYSIS_UNDER) ANALYSIS_CLOCK=$(ANALYSIS_CLOCK) $(ANALYSIS_OPENROAD) scripts/worst_paths.tcl)
 
 hold-buffers:
 	$(call analysis_session,hold_buffers,$(ANALYSIS_OPENROAD) scripts/hold_buffers.tcl)
