@@ -91,11 +91,23 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the model and unit tests (`make test`), the testbench with mutants on
 the RTL (`make bench`), the flow from synthesis through placement with the
 floorplan check (`make flow`), and the early sign-off of the placed database
-(`make early`). `make signoff` rebuilds every stage to GDS and the hand-off
-views, runs the sign-off command in full and then the project's own checks
-(`make signoff-scripts`) and the view checks (`make view-checks`), in one
-command; it runs outside CI. `make signoff SIGNOFF_FLAGS=--release` judges
-the release bars as well. Build results go to `build/`.
+(`make early`). `make signoff` rebuilds every release from a clean
+checkout and judges each, in one command that runs outside CI. It runs
+`make signoff-base`, which builds release 1.0.1 to GDS and the hand-off
+views and runs the sign-off command in full, the project's own checks
+(`make signoff-scripts`) and the view checks (`make view-checks`), and then
+`make eco-signoff`, which makes the release 1.1 ECO on that database and
+judges it the same way with signoff/dmtrx_eco.toml. Both always run, and
+the command fails if either fails. `make signoff SIGNOFF_FLAGS=--release`
+judges the release bars as well. Build results go to `build/`.
+
+The 1,200 MHz grade builds in build/g1200: `make grade-design` writes its
+design file (the patched sources of release 1.1 with the grade's clocks),
+`make grade-place` and `make grade-cts` run the flow through placement and
+the clock tree with the grade's periods, and `make grade-place-slack` and
+`make grade-cts-slack` report its slack by clock and unit and its worst
+paths. `signoff run signoff/dmtrx_1200.toml` judges it. The grade joins
+`make signoff` once it has a routed layout.
 
 `make handoff` builds the hand-off views from the final database into
 `build/handoff`: the GDS, the LEF abstract, Liberty at SS and FF (each
@@ -107,7 +119,8 @@ copies the new ones there. `make worst-paths` and `make hold-buffers`
 report the final database's worst paths and its hold buffers by class,
 and `make slack-histogram` counts the clk_dsp endpoints under a setup
 slack at SS by unit and class (runs/worst_paths.rst,
-runs/hold_buffers.rst).
+runs/hold_buffers.rst). `make stage-slack` and `make stage-hold` give the
+slack by clock and unit of a placed or clocked checkpoint.
 
 ## Tools
 
@@ -120,7 +133,9 @@ with numpy and pytest, and the ASAP7 platform of OpenROAD-flow-scripts in
 
 The block is signed off and released as 1.0.1, and release 1.1, the
 ENERGY_BUDGET reset value by ECO, is signed off on its own configuration
-(sections below). The RTL is
+(sections below). A 1,200 MHz grade of release 1.1 has its bench,
+constraints, configuration and starting point, and is not closed yet
+(section below). The RTL is
 frozen: a later RTL change needs a reason from a report, a review or a
 failing test. The outline is a core of 110.16 x 222.48 um in a die of
 114.48 x 226.80 um (die_area_um2 25,964, a locked goal of at most
@@ -180,10 +195,45 @@ Open, by class:
 
 The design is flat, so flat timing across a hierarchy does not apply.
 
+## 1,200 MHz grade
+
+The 1,200 MHz grade runs clk_dsp at 833.3 ps and clk_afe at 6,666.4 ps,
+still divided by 8 with aligned edges, and keeps release 1.1's function,
+outline, pins, modes and port budgets, so that a chip can take it in place
+of 1.1. Its limits are the locked signoff/dmtrx_1200.limits.toml:
+the base limits with those periods, 200 ps of setup uncertainty on clk_afe
+and at least 3,947 Mb/s. It is to be closed by constraints, floorplan,
+cell choice, clock tree, placement and grid, with no RTL change
+(implementation specification, section 9.8).
+
+Done for the grade: the bench supports clk_dsp periods from 0.82 to
+0.89 ns (the swap-deadline search sized from the period, the unit benches
+given the period), and every run and unit test passes at 0.8889 and
+0.8333 ns; the func SDC takes the clk_dsp and clk_afe periods from
+CLK_DSP_PERIOD_PS and CLK_AFE_PERIOD_PS, whose defaults are the base
+grade's; signoff/dmtrx_1200.toml judges the grade. `signoff run
+signoff/dmtrx_1200.toml --only lock,design,bench` passes with 3,953.1 Mb/s
+and 1,145 cycles (run 030), and sign-off's early run on the grade's tree
+checkpoint passes its constraint checks (run 031).
+
+Starting point (run 031, runs/031_grade_start.rst): with the base flow's
+settings and only the periods changed, the grade reads -26.7 ps of setup
+at SS at placement (7 endpoints, all in the loading engine) and +0.4 ps
+after the tree's repair on placement parasitics, with 303 endpoints within
+50 ps (124 in the base), 0.58% SLVT and +11.9 ps of hold at FF. The run
+record gives the worst paths by class and the closure plan, a lever for
+each class. The grade was not routed, so it has no sign-off figures yet.
+
 ## Release 1.1
 
-Release 1.1 is commit 8ff9d2e, from which run 028 was built; later commits
-change only README.md, runs/ and the verification document.
+Release 1.1 is commit 8ff9d2e, from which run 028 was built. Later
+commits change the bench so that it takes other clk_dsp periods
+(eco/budget.patch carries the same changes on the new bench) and let the
+SDC take its periods from variables whose defaults are those of 1.1. The
+bench, coverage, mutant and gate-level checks of 1.0.1 and 1.1 on the new
+bench give the figures of runs 026 and 028 (run 030). A clean build of
+the new commit, which is to show the layouts and views unchanged, is run
+032, recorded when it ends.
 
 Release 1.1 changes the power-up value of ENERGY_BUDGET from 0xFFFFFFFF
 to 0x1AE89F99. At the old value the engine's first loading on reset
@@ -197,7 +247,8 @@ a margin. It gives 626 to 633 bits per symbol with no error counted
 
 The change is made as an ECO on the final database of release 1.0.1, with
 no new full build. The checkout's RTL, model, bench and flow stay those of
-1.0.1, so `make signoff` still rebuilds 1.0.1. eco/budget.patch holds the
+1.0.1, so `make signoff-base` still rebuilds 1.0.1, and `make signoff`
+makes the ECO after it. eco/budget.patch holds the
 RTL, model and test changes, and `make eco-budget` applies it to a copy
 under build/eco, synthesizes the copy with the flow's own script, carries
 the next-state cones of the 15 changed register bits into the database by
@@ -294,7 +345,9 @@ minutes of it the flow on 8 threads.
 The targets table above gives the figures of run 025, which run 026
 reproduced: its netlist, checkpoints, final DEF and views were equal to
 run 025's byte for byte, apart from the dates in SPEF and GDS. After the
-release commit only README.md and runs/ changed for release 1.0.1.
+release commit only README.md and runs/ changed for release 1.0.1, until
+the 1,200 MHz grade's work changed the bench and the form of the func SDC
+(section above).
 
 Every view is rebuilt from a clean checkout by:
 
