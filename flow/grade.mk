@@ -16,7 +16,7 @@ GRADE_PERIODS := CLK_DSP_PERIOD_PS=833.3 CLK_AFE_PERIOD_PS=6666.4
 # A sub-make with FLOW=$(GRADE) runs the flow's own stage rules.
 ifneq ($(FLOW),$(GRADE))
 
-.PHONY: grade-design grade-place grade-cts
+.PHONY: grade-design grade-place grade-cts grade-groute
 
 GRADE_MAKE := FLOW_BUILD=$(GRADE) $(MAKE) --no-print-directory FLOW=$(GRADE) DESIGN_JSON=$(GRADE_DESIGN) $(GRADE_PERIODS)
 
@@ -35,6 +35,9 @@ grade-place: $(GRADE_DESIGN)
 
 grade-cts: $(GRADE_DESIGN)
 	@$(GRADE_MAKE) $(GRADE)/7_cts.odb
+
+grade-groute: $(GRADE_DESIGN)
+	@$(GRADE_MAKE) $(GRADE)/8_shift_hold.odb
 
 # Setup at SS by clock and unit, and the worst setup paths, of the placed
 # grade with ideal clocks; the same with the tree, and hold at FF
