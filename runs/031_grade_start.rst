@@ -132,10 +132,41 @@ take from it, so every step is to be followed by the hold-buffer count
 against the 10% of cell area that the specification allows (4.17% in the
 base).
 
-4 Not run
+4 Global route
+--------------
+
+With time left, the same build was taken through global routing and the
+shift-mode hold stage (``make grade-groute``, commit 9c9f5d4, which adds
+only the target), still with the base settings. The flow's own reports,
+on global-route parasitics, are compared with the base build below.
+
+=================================  ===============  ===============
+Figure                             Base, run 026    Grade, run 031
+=================================  ===============  ===============
+Setup WNS at SS after repair       +0.1 ps          +0.1 ps
+Hold WNS, func, after repair       -2.8 ps          +10.0 ps
+Shift hold after its repair        +14.7 ps         +14.3 ps
+Overflow                           0                0
+clk_dsp latest sink at SS          332.4 ps         332.9 ps
+clk_afe latest sink at SS          333.9 ps         338.7 ps
+Cells after the legalization       70,112           70,427
+=================================  ===============  ===============
+
+The repair at global route holds every clk_dsp endpoint at its 0 ps
+target again. After the shift-mode stage the grade has 70,608 cells,
+0.80% of them SLVT. Clock arrivals are those of the flow's estimate after
+the tree balance. On
+placement parasitics the same checkpoint reads +8.9 ps with 259 endpoints
+within 50 ps, led by the FFT rotator, tone control, equalizer and KK
+front end. The base gained 6.9 ps from global route to its final
+database; whether the grade gains as much is for the detailed route to
+show, and the levers above remain the plan if it does not.
+
+5 Not run
 ---------
 
-The grade was not routed, and no stage after the tree was run. Setup at
-TT and FF, hold in shift mode after its repair, insertion delay on routed
-parasitics, power and drop were not measured. No flow setting other than
-the two periods was changed.
+The grade was not routed in detail, and no stage after the shift-mode
+hold stage was run. Setup at TT and FF, insertion delay on extracted
+parasitics, power and drop were not measured, and no sign-off beyond the
+early run was made. No flow setting other than the two periods was
+changed.

@@ -27,4 +27,4 @@ run,design,stage,clk_dsp_wns_ps,clk_dsp_tns_ps,hold_ps,overflow,drc,cells,die_ar
 028,release 1.1 from a clean checkout (run 026 build then commit 8ff9d2e),make eco-signoff with --record,8.7,0.0,2.7,0,0,70283,25964.1,9740.3,2.36,2.63,028_budget_eco_clean.rst
 029,ENERGY_BUDGET ECO on a copy of the 1.0.1 database with one new gate framed by a planted special net,make eco-budget and make eco-route-check-demo (stopped on the routing check as intended),,,,,4,,,,,,029_eco_route_check.rst
 030,bench at clk_dsp 0.8889 and 0.8333 ns; bench coverage mutants and gate checks of 1.0.1 and 1.1 on the new bench,check,,,,,,,,,,,030_bench_periods.rst
-031,"1,200 MHz grade at 833.3 ps, base flow settings",tree,0.4,0.0,11.9,,,70261,25964.1,,,,031_grade_start.rst
+031,"1,200 MHz grade at 833.3 ps, base flow settings",global route and shift hold,0.1,0.0,10.0,0,,70608,25964.1,,,,031_grade_start.rst

@@ -222,7 +222,11 @@ at SS at placement (7 endpoints, all in the loading engine) and +0.4 ps
 after the tree's repair on placement parasitics, with 303 endpoints within
 50 ps (124 in the base), 0.58% SLVT and +11.9 ps of hold at FF. The run
 record gives the worst paths by class and the closure plan, a lever for
-each class. The grade was not routed, so it has no sign-off figures yet.
+each class. Taken on through global routing (`make grade-groute`), the
+grade holds +0.1 ps of setup after repair on global-route parasitics, as
+the base does, with no overflow, +10.0 ps of func hold and +14.3 ps of
+shift hold at FF. The grade was not routed in detail, so it has no
+sign-off figures yet.
 
 ## Release 1.1
 
