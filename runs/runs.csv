@@ -28,3 +28,4 @@ run,design,stage,clk_dsp_wns_ps,clk_dsp_tns_ps,hold_ps,overflow,drc,cells,die_ar
 029,ENERGY_BUDGET ECO on a copy of the 1.0.1 database with one new gate framed by a planted special net,make eco-budget and make eco-route-check-demo (stopped on the routing check as intended),,,,,4,,,,,,029_eco_route_check.rst
 030,bench at clk_dsp 0.8889 and 0.8333 ns; bench coverage mutants and gate checks of 1.0.1 and 1.1 on the new bench,check,,,,,,,,,,,030_bench_periods.rst
 031,"1,200 MHz grade at 833.3 ps, base flow settings",global route and shift hold,0.1,0.0,10.0,0,,70608,25964.1,,,,031_grade_start.rst
+032,clean checkout of commit fbf6a39 brought to c66ffcd (releases 1.0.1 and 1.1),make backend then make signoff to --release,7.0,0.0,1.6,0,0,70266,25964.1,9738.7,2.36,2.63,032_make_signoff_clean.rst

@@ -235,9 +235,12 @@ commits change the bench so that it takes other clk_dsp periods
 (eco/budget.patch carries the same changes on the new bench) and let the
 SDC take its periods from variables whose defaults are those of 1.1. The
 bench, coverage, mutant and gate-level checks of 1.0.1 and 1.1 on the new
-bench give the figures of runs 026 and 028 (run 030). A clean build of
-the new commit, which is to show the layouts and views unchanged, is run
-032, recorded when it ends.
+bench give the figures of runs 026 and 028 (run 030). Run 032, a clean
+checkout of the new flow built and judged by `make signoff
+SIGNOFF_FLAGS=--release`, wrote the same netlists, checkpoints, DEF and
+views as runs 026 and 028, byte for byte, and ended with `SIGNOFF PASS
+dmtrx: 31 passed`, `SIGNOFF PASS dmtrx_eco: 31 passed` and every own and
+view check passing (runs/032_make_signoff_clean.rst).
 
 Release 1.1 changes the power-up value of ENERGY_BUDGET from 0xFFFFFFFF
 to 0x1AE89F99. At the old value the engine's first loading on reset
