@@ -23,7 +23,8 @@ on M2 to M4 in shades of blue, M5 in green, M6 in yellow and M7 in red.
 The figures below come from run 025, the build of release 1.0.1: two
 clean checkouts of the flow of commit 6755acd, built side by side and
 equal at every stage (and equal to run 026, the clean build of the
-release commit), the first judged by the `signoff` command with
+release commit, and to run 032, the clean build of the flow of commit
+fbf6a39 judged at commit c66ffcd), the first judged by the `signoff` command with
 `--record` (runs/025_repeatable_build.rst, figures in runs/signoff.csv),
 by the project's own checks on the same database (`make
 signoff-scripts`, `make view-checks`), and by the bench on the RTL. Figures that rest on the macros' typical-only views
