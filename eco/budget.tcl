@@ -14,6 +14,9 @@ read_checkpoint $::env(ECO_START_ODB) slow
 set db    [ord::get_db]
 set block [ord::get_db_block]
 
+# Ruled wires as the session finds them, ahead of any edit or reroute
+set ruled_start [ruled_wires $block]
+
 # ----------------------------------------------------------------------------
 # Edits
 # ----------------------------------------------------------------------------
@@ -356,32 +359,8 @@ dict for {name net} $touched {
 puts "ECO: [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
-# The router checks the existing clock trunk against its non-default rule
-# again and cannot route the pieces that it rips up (see flow/eco.tcl). The
-# rule is taken off the trunk nets for this route only.
-set ruled_before [ruled_wires $block]
-set ruled_nets {}
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    lappend ruled_nets [list $net [$net getNonDefaultRule]]
-    $net setNonDefaultRule NULL
-  }
-}
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
-foreach entry $ruled_nets {
-  lassign $entry net rule
-  $net setNonDefaultRule $rule
-}
-
-# With their rule off, the router writes the ruled wires back at the
-# default width even where it keeps their paths; the table shows it. A net
-# laid again would also lose the rule's spacing, so the stage stops on any
-# change of path.
-set changed_nets [compare_ruled_wires $block $ruled_before $reports/eco_ruled_wires.txt]
-puts [exec cat $reports/eco_ruled_wires.txt]
-if {[llength $changed_nets] > 0} {
-  error "ECO: the route changed the paths of ruled nets: [join $changed_nets {, }]"
-}
+check_ruled_wires $block $ruled_start $reports/eco_ruled_wires.txt ECO
 
 set handle [open $reports/eco_drc.rpt]
 set violations [regexp -all -line {^violation type} [read $handle]]

@@ -63,7 +63,7 @@ $(FLOW)/8_shift_hold.odb: $(FLOW)/8_shift_hold.inputs
 	$(call run_stage,8_shift_hold,$(OPENROAD) flow/shift_hold.tcl)
 
 $(FLOW)/9_route.inputs: $(FLOW)/8_shift_hold.odb FORCE
-	$(call refresh_inputs,$@,$(FLOW)/8_shift_hold.odb flow/route.tcl flow/reports.tcl $(SETTINGS) $(SDC_FILES),$(SDC_PERIODS))
+	$(call refresh_inputs,$@,$(FLOW)/8_shift_hold.odb flow/route.tcl flow/ruled_wires.tcl flow/reports.tcl $(SETTINGS) $(SDC_FILES),$(SDC_PERIODS))
 
 $(FLOW)/9_route.odb: $(FLOW)/9_route.inputs
 	$(call run_stage,9_route,$(OPENROAD) flow/route.tcl)
@@ -92,24 +92,39 @@ $(FLOW)/10_eco2.odb: $(FLOW)/10_eco2.inputs
 	$(call run_stage,10_eco2_shift,FLOW_ECO_ROUND=2 FLOW_ECO_MODE=shift $(OPENROAD) flow/eco.tcl)
 	$(call run_stage,10_eco2,FLOW_ECO_ROUND=2 FLOW_BUILD=$(FLOW) flow/eco_func.sh $(OPENROAD))
 
-# Deliberate test bug for the ruled-wire check: the func session of the
-# first round runs again on a copy of its start, with the south trunk named
-# for a new route (tests/cases/eco_trunk_cut.txt), so that its wire is
-# taken off and laid again without the rule. The target passes only when
-# the session stops on that net.
-.PHONY: eco-trunk-check-demo
+# Deliberate test bugs for the ruled-wire check, each on a copy of the
+# first round's start in a folder of its own. In the first, the south trunk
+# is named for a new route (tests/cases/eco_trunk_cut.txt), so that its
+# wire is taken off and laid again on another path. In the second, a hook
+# takes the rule off the ruled nets for the route, as release 1.2.1 did
+# (tests/cases/eco_rule_off.tcl), so that the router writes the trunk back
+# at the default width. Each target passes only when the session stops on
+# the trunk for that reason.
+.PHONY: eco-trunk-check-demo eco-rule-off-check-demo
 
-TRUNK_DEMO := build/eco_trunk_demo
+TRUNK_DEMO    := build/eco_trunk_demo
+RULE_OFF_DEMO := build/eco_rule_off_demo
+
+define eco_demo_start
+	rm -rf $(1)
+	mkdir -p $(1)/logs $(1)/reports
+	cp $(FLOW)/10_eco_shift.odb $(FLOW)/9_route.spef $(1)/
+	cp -r $(FLOW)/lib $(1)/
+endef
 
 eco-trunk-check-demo: $(FLOW)/10_eco.odb
-	rm -rf $(TRUNK_DEMO)
-	mkdir -p $(TRUNK_DEMO)/logs $(TRUNK_DEMO)/reports
-	cp $(FLOW)/10_eco_shift.odb $(FLOW)/9_route.spef $(TRUNK_DEMO)/
-	cp -r $(FLOW)/lib $(TRUNK_DEMO)/
+	$(call eco_demo_start,$(TRUNK_DEMO))
 	! FLOW_BUILD=$(TRUNK_DEMO) FLOW_ECO_REROUTE_START=tests/cases/eco_trunk_cut.txt \
 	  flow/eco_func.sh $(OPENROAD) > $(TRUNK_DEMO)/eco.log 2>&1
 	grep -A4 "^net .*path" $(TRUNK_DEMO)/reports/eco_ruled_wires.txt
-	grep "ECO: the route changed the paths of ruled nets: clock_trunk_south_out" $(TRUNK_DEMO)/logs/10_eco_attempt1.log
+	grep "ECO func: ruled nets broken: .*clock_trunk_south_out (path changed)" $(TRUNK_DEMO)/logs/10_eco_attempt1.log
+
+eco-rule-off-check-demo: $(FLOW)/10_eco.odb
+	$(call eco_demo_start,$(RULE_OFF_DEMO))
+	! FLOW_BUILD=$(RULE_OFF_DEMO) FLOW_ECO_TEST_HOOK=tests/cases/eco_rule_off.tcl \
+	  flow/eco_func.sh $(OPENROAD) > $(RULE_OFF_DEMO)/eco.log 2>&1
+	grep -A4 "^net .*path" $(RULE_OFF_DEMO)/reports/eco_ruled_wires.txt
+	grep "ECO func: ruled nets broken: .*clock_trunk_south_out (.*segments narrower than the rule" $(RULE_OFF_DEMO)/logs/10_eco_attempt1.log
 
 # ----------------------------------------------------------------------------
 # Finishing and GDS

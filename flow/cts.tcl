@@ -120,10 +120,14 @@ for {set band 0} {$band < $bands} {incr band} {
 # the first wider entry of those layers' width tables (twice the minimum
 # broke M4.W.3 at sign-off and left Rect Only markers on M5 that the
 # detailed router did not clear). Their spacing is the table's for wide
-# wires on M6 and M7 and twice the minimum below, where they meet the pins
-# at the minimum width.
+# wires on M6 and M7 and twice the minimum on M3 to M5, where they drop to
+# the taps at the minimum width. M1 and M2 keep the layer's spacing: the
+# router draws the pin access there under the default rule (TAPER), but an
+# ECO's route reads the stored wire without its taper, and at twice the
+# spacing it found the pin stubs beside the rails too close, ripped them up
+# and laid the trunk again.
 create_ndr -name clock_trunk -width {M6 0.16 M7 0.16} \
-  -spacing {M1 *2 M2 *2 M3 *2 M4 *2 M5 *2 M6 0.072 M7 0.072}
+  -spacing {M1 *1 M2 *1 M3 *2 M4 *2 M5 *2 M6 0.072 M7 0.072}
 foreach net [concat $feed_net [dict values $halves]] {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }

@@ -41,6 +41,14 @@ foreach corner {slow fast} {
 
 set block [ord::get_db_block]
 
+# Ruled wires as the session finds them, ahead of any edit or reroute
+set ruled_start [ruled_wires $block]
+
+# A planted test case can add hooks to the session.
+if {[info exists ::env(FLOW_ECO_TEST_HOOK)] && $::env(FLOW_ECO_TEST_HOOK) ne ""} {
+  source $::env(FLOW_ECO_TEST_HOOK)
+}
+
 # worst slack over every path group
 proc worst {delay} {
   set worst 0.0
@@ -238,6 +246,7 @@ puts "ECO $mode: $added cells added, $changed resized or moved, [dict size $touc
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_${prefix}_$mode.rpt
 
 if {$mode eq "shift"} {
+  check_ruled_wires $block $ruled_start $build_dir/reports/${prefix}_shift_ruled_wires.txt "ECO $mode"
   write_db $build_dir/$done.odb
   exit
 }
@@ -248,35 +257,10 @@ if {$mode eq "shift"} {
 puts "nets to route: [llength [unrouted]]"
 set clock_layers M6-$top_signal_layer
 set_routing_layers -signal $bottom_signal_layer-$top_signal_layer -clock $clock_layers
-# The router checks the existing clock trunk against its non-default rule
-# again, rips pieces of it up beside the rails and cannot route them back
-# (8 spacing violations on M1 and M2, unchanged over 16 passes). The rule
-# is taken off the trunk nets for the ECO's route only, so that their
-# paths, laid out under it by the main route, stay as they are.
-set ruled_before [ruled_wires $block]
-set ruled_nets {}
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    lappend ruled_nets [list $net [$net getNonDefaultRule]]
-    $net setNonDefaultRule NULL
-  }
-}
-puts "ECO $mode: non-default rule taken off [llength $ruled_nets] nets for the route"
+flow_hook eco_before_route
 detailed_route -output_drc $build_dir/reports/${prefix}_drc.rpt -droute_end_iter 64 -verbose 1
-foreach entry $ruled_nets {
-  lassign $entry net rule
-  $net setNonDefaultRule $rule
-}
-
-# With their rule off, the router writes the ruled wires back at the
-# default width even where it keeps their paths; the table shows it. A net
-# laid again would also lose the rule's spacing, so the stage stops on any
-# change of path.
-set changed_nets [compare_ruled_wires $block $ruled_before $build_dir/reports/${prefix}_ruled_wires.txt]
-puts [exec cat $build_dir/reports/${prefix}_ruled_wires.txt]
-if {[llength $changed_nets] > 0} {
-  error "ECO: the route changed the paths of ruled nets: [join $changed_nets {, }]"
-}
+flow_hook eco_after_route
+check_ruled_wires $block $ruled_start $build_dir/reports/${prefix}_ruled_wires.txt "ECO $mode"
 
 set violations [llength [regexp -all -inline -line {^violation type} [read [set file [open $build_dir/reports/${prefix}_drc.rpt]]]]]
 close $file

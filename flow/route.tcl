@@ -2,6 +2,7 @@
 # route.tcl : detailed routing, extraction and routed timing
 # ----------------------------------------------------------------------------
 source flow/settings.tcl
+source flow/ruled_wires.tcl
 source flow/reports.tcl
 
 read_checkpoint $build_dir/8_shift_hold.odb {slow fast}
@@ -18,6 +19,7 @@ file mkdir $build_dir/reports
 set clock_layers M6-$top_signal_layer
 set_routing_layers -signal $bottom_signal_layer-$top_signal_layer -clock $clock_layers
 detailed_route -output_drc $build_dir/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+check_ruled_wires [ord::get_db_block] {} $build_dir/reports/route_ruled_wires.txt route
 
 check_antennas -report_file $build_dir/reports/route_antennas.txt
 check_supplies
