@@ -155,7 +155,7 @@ early: $(PLACED_DB)
 grade-bench: grade-design
 	signoff run signoff/dmtrx_1200.toml --only lock,design,bench --out build/signoff/ci_grade
 
-ci: test bench flow early grade-bench
+ci: test bench flow early grade-bench rule-spacing-check-demo
 include flow/backend.mk
 
 # ----------------------------------------------------------------------------

@@ -136,7 +136,8 @@ $(ECO)/reports/eco_budget.txt: $(ECO)/11_final.gds $(ECO_TIMING) eco/summary.py
 
 eco-signoff-scripts: $(ECO)/views.done
 	$(MAKE) --no-print-directory signoff-scripts CHECK_ODB=$(ECO)/11_final.odb CHECK_DIR=$(ECO)/checks \
-	  CHECK_DESIGN=$(ECO_DESIGN)
+	  CHECK_DESIGN=$(ECO_DESIGN) CHECK_DEF=$(ECO)/11_final.def \
+	  CHECK_GDS=$(ECO)/11_final.gds
 
 eco-view-checks: $(ECO)/views.done
 	@$(ECO_SUBMAKE) HANDOFF=$(ECO)/handoff view-checks
