@@ -258,7 +258,10 @@ puts "buffers on the port nets moved to the muxes: $entry_buffers"
 # on the nearest leaf all the same. The clk_afe reset synchronizer, 80 um
 # from the AFE input registers, ended 110 um of leaf wire from its buffer,
 # at 70 ps of slew at TT against a limit of 60. Registers more than 50 um
-# from their leaf buffer get a buffer of the leaf's cell halfway along.
+# from their leaf buffer get a buffer of the leaf's cell halfway along,
+# fed from the leaf buffer's own input. Fed from the leaf, it added a
+# level and put the synchronizer 40 ps after the other clk_afe registers
+# at SS, which set the shift-mode spread over all trees (88 ps).
 set far_limit [um 50.0]
 set far_buffers {}
 foreach net [$block getNets] {
@@ -291,7 +294,7 @@ foreach net [$block getNets] {
     $iterm disconnect
     $iterm connect $out
   }
-  [$buffer findITerm A] connect $net
+  [$buffer findITerm A] connect [[[$driver getInst] findITerm A] getNet]
   [$buffer findITerm Y] connect $out
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED

@@ -82,7 +82,7 @@ grade-judge:
 
 grade-signoff-scripts:
 	FLOW_BUILD=$(GRADE) $(MAKE) --no-print-directory signoff-scripts CHECK_FLOW=$(GRADE) CHECK_DIR=$(GRADE)/checks \
-	  CHECK_DESIGN=$(GRADE_DESIGN) CHECK_OFFSETS=$(GRADE_OFFSETS) CHECK_SHIFT_SPREAD=1 $(GRADE_PERIODS)
+	  CHECK_DESIGN=$(GRADE_DESIGN) CHECK_OFFSETS=$(GRADE_OFFSETS) $(GRADE_PERIODS)
 
 grade-view-checks:
 	@$(GRADE_MAKE) view-checks

@@ -6,7 +6,6 @@
 # build/flow/11_final.odb, CHECK_SDC another SDC than the mode's own,
 # CHECK_OFFSETS another table than signoff/offsets.tsv, CHECK_OUT another
 # folder than build/checks. CHECK_IDEAL=1 accepts a database without a tree.
-# CHECK_SHIFT_SPREAD=1 judges the shift-mode spread over all trees.
 source flow/settings.tcl
 
 proc setting {name default} {
@@ -357,9 +356,7 @@ foreach clock $insertion_clocks {
 # In shift mode every clock mux passes scan_clk, so the registers of all
 # four trees are on one clock. The spread from the earliest to the latest
 # register sink, scheduled offsets and macros left out, is judged against
-# skew_max where CHECK_SHIFT_SPREAD is 1 (the 1,200 MHz grade) and only
-# reported otherwise (release 1.0.1 lists it open).
-set spread_judged [setting CHECK_SHIFT_SPREAD 0]
+# skew_max.
 set spread_lines {}
 if {$mode eq "shift"} {
   set registers {}
@@ -377,10 +374,10 @@ if {$mode eq "shift"} {
     lassign [lindex $registers end] late_pin latest
     set spread [expr {$latest - $earliest}]
     lappend spread_lines [format "%-9s %7d %9.1f %9.1f %9.1f  %s" all [llength $registers] $latest $earliest $spread \
-      [expr {$spread_judged eq "1" ? [format "limit %.0f" $skew_max] : "not judged"}]]
+      [format "limit %.0f" $skew_max]]
     lappend spread_lines "earliest  $early_pin"
     lappend spread_lines "latest    $late_pin"
-    if {$spread_judged eq "1" && $spread > $skew_max} {
+    if {$spread > $skew_max} {
       lappend failures [format "shift-mode spread over all trees %.1f ps from %s to %s, limit %.0f" \
         $spread $early_pin $late_pin $skew_max]
     }
