@@ -103,7 +103,7 @@ $(ECO)/11_final.gds: $(ECO)/11_final.odb
 	@$(ECO_SUBMAKE) $@
 
 $(ECO)/views.done: $(ECO)/11_final.odb | $(ECO)/lib/unpacked
-	@$(ECO_SUBMAKE) views
+	@$(ECO_SUBMAKE) VIEWS_TARGET="make eco-budget" views
 	@touch $@
 
 # ----------------------------------------------------------------------------

@@ -162,12 +162,13 @@ VIEW_SPEFS   := $(foreach corner,$(CORNERS),$(VIEWS)/dmtrx_$(corner).spef)
 VIEW_FILES   := $(VIEWS)/dmtrx.lef $(VIEWS)/dmtrx.v $(foreach mode,$(VIEW_MODES),$(VIEWS)/dmtrx_$(mode).sdc) \
                 $(foreach corner,$(CORNERS),$(VIEWS)/dmtrx_$(corner).lib) $(VIEW_SPEFS)
 VIEW_REPORTS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(CORNERS),$(FLOW)/reports/final_$(mode)_$(corner).txt))
-VIEW_RUN     := FLOW_BUILD=$(FLOW) $(OPENROAD) flow/views.tcl
+VIEWS_TARGET ?= make handoff
+VIEW_RUN     := FLOW_BUILD=$(FLOW) FLOW_VIEWS_TARGET="$(VIEWS_TARGET)" $(OPENROAD) flow/views.tcl
 
 views: $(VIEW_FILES) $(VIEW_REPORTS)
 
 $(FLOW)/views.inputs: $(FLOW)/11_final.odb FORCE
-	$(call refresh_inputs,$@,$(FLOW)/11_final.odb $(FLOW)/11_final.v flow/views.tcl $(SETTINGS) $(SDC_FILES),$(SDC_PERIODS))
+	$(call refresh_inputs,$@,$(FLOW)/11_final.odb $(FLOW)/11_final.v flow/views.tcl $(SETTINGS) $(SDC_FILES),$(SDC_PERIODS) $(VIEWS_TARGET))
 
 $(VIEWS)/dmtrx.lef $(VIEWS)/dmtrx.v &: $(FLOW)/views.inputs
 	@mkdir -p $(VIEWS)

@@ -31,7 +31,7 @@ ifneq ($(FLOW),$(GRADE))
 
 GRADE_MAKE := FLOW_BUILD=$(GRADE) FLOW_GRADE_SETTINGS=$(GRADE_SETTINGS) $(MAKE) --no-print-directory \
               FLOW=$(GRADE) DESIGN_JSON=$(GRADE_DESIGN) $(GRADE_PERIODS) \
-              SETTINGS="flow/settings.tcl $(GRADE_SETTINGS)" OFFSETS=$(GRADE_OFFSETS) HANDOFF=$(GRADE)/handoff \
+              SETTINGS="flow/settings.tcl $(GRADE_SETTINGS)" OFFSETS=$(GRADE_OFFSETS) HANDOFF=$(GRADE)/handoff VIEWS_TARGET="make grade-backend" \
               ECO_ROUNDS=$(GRADE_ECO_ROUNDS)
 
 $(GRADE)/design.inputs grade-design: FLOW := $(GRADE)
