@@ -96,14 +96,14 @@ $(ECO)/11_final.odb $(ECO)/11_final.def $(ECO)/11_final.v &: $(ECO)/11_final.inp
 # The flow's own rules, in a sub-make on the ECO folder. The database is
 # taken as given there (-o), so that the sub-make never turns to the main
 # flow's stages; the GDS is therefore removed first to be written again.
-ECO_SUBMAKE := $(MAKE) --no-print-directory FLOW=$(ECO) -o $(ECO)/11_final.odb
+ECO_SUBMAKE := $(MAKE) --no-print-directory FLOW=$(ECO) VIEWS_TARGET="make eco-budget" -o $(ECO)/11_final.odb
 
 $(ECO)/11_final.gds: $(ECO)/11_final.odb
 	@rm -f $@
 	@$(ECO_SUBMAKE) $@
 
 $(ECO)/views.done: $(ECO)/11_final.odb | $(ECO)/lib/unpacked
-	@$(ECO_SUBMAKE) VIEWS_TARGET="make eco-budget" views
+	@$(ECO_SUBMAKE) views
 	@touch $@
 
 # ----------------------------------------------------------------------------
