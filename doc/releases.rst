@@ -4,11 +4,13 @@ Morwong-DMTRX Release Notes
 
 ``dmtrx``, the receive DSP of one lane of a four-lane direct-detection
 access transceiver, is hardened on ASAP7 and has been released as 1.0,
-1.0.1, 1.1, 1.2 and 1.2.1. Release 1.0.1 is the block at 1.125 GHz,
+1.0.1, 1.1, 1.2, 1.2.1 and 1.3. Release 1.0.1 is the block at 1.125 GHz,
 release 1.1 changes one register's reset value by an ECO on its layout,
 and release 1.2 is a 1,200 MHz grade of release 1.1 with a layout of its
 own. Release 1.0 was replaced by 1.0.1, and release 1.2.1 changes how the
-releases are built and judged but no layout.
+releases are built and judged but no layout. Release 1.3 builds all three
+layouts again with the clk_dsp trunk at its rule's width and the
+shift-mode spread met, and is the current release.
 
 Every figure in these notes names the run that made it. The run records
 are kept under ``runs/`` by run number, and the sign-off records in
@@ -37,8 +39,9 @@ Release  Commit   Configuration            Contents
 =======  =======  =======================  ==========================================
 
 Release 1.2.1 keeps the three layouts and their configurations (section
-6). Its commit and its release run are named in the README's release
-table.
+6). Release 1.3 builds the three layouts again on the same
+configurations (section 7). The commits and release runs of 1.2.1 and 1.3
+are named in the README's release table.
 
 1.2 Building and judging
 ------------------------
@@ -83,7 +86,8 @@ section 5.5.
 
 The block is signed off and released as 1.0.1. Release 1.1 is signed off
 on its own configuration, and release 1.2 on its own configuration with
-its own layout and views. The RTL is frozen, and a later RTL change needs
+its own layout and views. Release 1.3 replaces the three layouts and
+their views, each signed off on the same configuration as before. The RTL is frozen, and a later RTL change needs
 a reason from a report, a review or a failing test. The outline is a core
 of 110.16 x 222.48 um in a die of 114.48 x 226.80 um (die_area_um2
 25,964, a locked goal of at most 25,965) at 53% starting utilization. The
@@ -100,15 +104,16 @@ The following are closed:
 * the constraints by mode and the flow from synthesis to GDS
 * 16 scan chains, restitched along the clock tree
 * the clock trees, with the clk_dsp trunk routed under a non-default rule
-  on M6 and M7 (written back at the minimum width by the ECO's route, an
-  open item of section 6.3), tap trees balanced on global routes, clk_afe balanced with the
+  on M6 and M7 and kept at its width through every route since release
+  1.3, tap trees balanced on global routes, clk_afe balanced with the
   gearbox, the macro clocks on the register tree and the shift-mode trees
-  balanced at scan_clk
+  balanced at scan_clk, with the spread over all of them within 80 ps
 * hold in both modes at SS and FF
 * the ECO stage with its retries
 * every check of the sign-off command, the planted faults of the
   project's own checks among them
-* the project's own clock, cell, scan and four-state reset checks
+* the project's own clock, cell, scan, four-state reset, rule spacing
+  and trunk width checks
 * the hand-off views with their checks, and the integration notes
 
 The sign-off runs leave out the following, as their notes say:
@@ -592,15 +597,16 @@ The following items are open for release 1.2:
   there equals its path before the ECO (run 039), so the cause of the
   partial extraction is not found. Every released build has passed the
   parasitics check.
-* Repeatability. Clean builds repeat the grade's databases. The
-  build/g1200 11_final.odb (9871d51e8f74d349) and 11_final.def
-  (4513e1e4d67914ba, equal to run 036's) are the same in run 037's clean
-  clone and in the clean build of commit d6364f2 from an empty build/.
-  The .odb files that differ, from global routing on, come from the
-  folders in which the grade was built step by step (run 033's and the
-  working copy's), whose final DEF and views equal the clean builds'.
-  What differs inside those databases, in data that the DEF does not
-  carry, was not found.
+* Repeatability. Clean builds repeat the grade's netlist and final DEF
+  (11_final.def 4513e1e4d67914ba, equal to run 036's), but not its
+  database from global routing on. Run 037's clean clone and the clean
+  build of commit d6364f2 wrote build/g1200/11_final.odb as
+  9871d51e8f74d349, and run 040's clean clone of release 1.2.1 wrote
+  e1c9660d31613422. The grade's 8_groute.odb differs in all three, with
+  the same instances, nets, connections and pin access points in the
+  same order (run 041). The base's databases repeat in every clean build.
+  What differs inside the grade's databases, in data that the DEF does
+  not carry, was not found.
 * The open items of 1.0.1 and 1.1 (sections 3.5 and 4.6) stand for the
   grade as well, apart from the shift-mode spread, which the grade meets
   (70.1 ps at SS) and its own clock check judges.
@@ -657,3 +663,177 @@ releases was made on that layout, so each stands as given. Keeping the
 rule's width changes the layout, and is left to a later layout release.
 The check of section 6.2 therefore stops the stage on a changed path and
 reports the width without stopping.
+
+7 Release 1.3
+=============
+
+7.1 Changes
+-----------
+
+Release 1.3 builds the three layouts of releases 1.0.1, 1.1 and 1.2 again
+on the same RTL, constraints, pins, outline and sign-off configurations,
+with the following changes:
+
+a. Clock trunk. The clk_dsp feed and trunk nets keep their non-default
+   rule through every detailed route, the ECO routes included, and the
+   final layouts carry them at 0.16 um on M6 and M7. The rule came off in
+   the ECO routes of earlier releases because the router of an ECO reads a
+   stored wire without its taper, so the pin access that the main route
+   had drawn under the default rule on M1 and M2 was judged at the rule's
+   doubled spacing beside the rails. The rule now keeps the layer's
+   spacing on M1 and M2 (functional specification, section 11.1), and the
+   ECO routes keep every trunk path (run 041).
+b. Stage check. Every detailed route (the main route, both sessions of
+   each ECO round, the 1.1 ECO) records the ruled nets when its session
+   starts and stops, naming the net, when one lost its rule, its wire or
+   its path, or has a segment narrower than its rule. Two planted cases,
+   a trunk laid again and the rule taken off for the route, stop it
+   (``make eco-trunk-check-demo``, ``make eco-rule-off-check-demo``).
+c. Own checks. The rule spacing check measures the ruled shapes against
+   every other net's shapes at the rule's spacing on each layer, and the
+   trunk width check measures every M6 and M7 segment of the ruled nets
+   in the final GDS. Both run in each configuration's own checks. ``make
+   rule-spacing-check-demo``, in ``make ci``, shows the spacing check
+   failing on a planted DEF.
+d. Shift-mode spread. A register far from its leaf gets its halfway
+   buffer from the leaf buffer's input, not its output. This takes a
+   level off the clk_afe reset synchronizer, which had set the spread
+   over all scan_clk registers (88.1 ps at SS). The clock check judges
+   the spread against 80 ps in every configuration.
+e. Views. The first line of each Liberty and SDC view names the make
+   target that wrote it (make handoff, make eco-budget or make
+   grade-backend). The LEF abstract names none, since the grade's
+   abstract must equal the base's.
+
+7.2 Trunk and rule spacing
+--------------------------
+
+The trunk's drawn width in each final GDS and the rule spacing check's
+result are given in the following table, from run 041 and run 042.
+
+=========================  ================================  ======================
+Layout                     M6 and M7 segments of the trunk   Shapes closer than the
+                           nets, drawn width                 rule allows
+=========================  ================================  ======================
+1.2.1 base (run 040)       54, all 0.032 um                  0
+1.2 grade (run 037)        not measured                      1 (M3, 18 nm)
+1.3 base (run 042)         51, all 0.160 um                  0
+1.3 ECO of 1.1 (run 042)   51, all 0.160 um                  0
+1.3 grade (run 042)        41, all 0.160 um                  0
+=========================  ================================  ======================
+
+7.3 Figures
+-----------
+
+The figures of each configuration before and after the change are given
+in the following tables. The 1.2.1 column is release 1.0.1's run 025,
+release 1.1's run 027 and release 1.2's run 036, which run 040 rebuilt
+from an empty build/. The 1.3 column is run 042. Slack is the worst over
+all paths of the mode, and every total negative slack is 0.
+
+The base at 1.125 GHz (signoff/dmtrx.toml) is given in the following
+table.
+
+==================================================  ======================  ============================  ============================
+Target                                              Limit                   1.2.1 (run 025)               1.3 (run 042)
+==================================================  ======================  ============================  ============================
+Throughput, latency                                 at least 3,700 Mb/s,    3,705.8 Mb/s, 1,145 cycles    3,705.8 Mb/s, 1,145 cycles
+                                                    at most 1,250 cycles
+Outline, die_area_um2                               at most 25,965 um2      25,964 um2                    25,964 um2
+Setup, func, SS / TT / FF                           0 ps                    +7.0 / +257.3 / +397.4 ps     +6.5 / +258.9 / +398.5 ps
+Hold, func, SS / TT / FF                            0 ps                    +22.9 / +16.7 / +5.2 ps       +23.4 / +15.2 / +4.1 ps
+Setup, shift, SS / TT / FF                          0 ps                    +6,844 / +7,129 / +7,283 ps   +6,830 / +7,120 / +7,275 ps
+Hold, shift, SS / TT / FF                           0 ps                    +1.6 / +9.0 / +5.2 ps         +2.8 / +10.2 / +4.1 ps
+Insertion at SS, latest (mean), clk_dsp             at most 350 ps          340.7 (308.0) ps              340.5 (308.7) ps
+Insertion at SS, latest (mean), clk_afe             at most 350 ps          315.3 (274.5) ps              284.4 (275.3) ps
+Skew at SS, clk_dsp / clk_afe / clk_oam / clk_reg   at most 80 ps           55.6 / 46.1 / 1.6 / 1.9 ps    55.3 / 12.1 / 2.0 / 1.9 ps
+Spread on scan_clk, shift, SS / FF                  at most 80 ps           88.1 / 44.3 ps, not judged    57.4 / 40.0 ps
+Clock slew at registers, TT                         at most 60 ps           26.8 ps                       27.4 ps
+Hold buffers, SLVT cells                            under 10%, at most 35%  4.17% (5,566), 0.51%          4.17% (5,570), 0.51%
+Static IR drop, VSS / VDD                           at most 3%              2.63% / 2.36%                 2.63% / 2.36%
+Trunk on M6 and M7                                  0.16 um                 0.032 um                      0.160 um
+Routing, DRC, LVS                                   clean                   clean                         clean
+Mutants, coverage                                   26 of 30 and 14 of 20,  28 of 30 and 18 of 20, 99.2%  28 of 30 and 18 of 20, 99.2%
+                                                    90%                     and 97.4%                     and 97.4%
+Power at TT, workload                               reported                148.8 mW                      148.8 mW
+Standard cells, final database                      reported                70,266                        70,270
+==================================================  ======================  ============================  ============================
+
+The ECO of release 1.1 (signoff/dmtrx_eco.toml) is given in the
+following table.
+
+==================================================  ======================  ============================  ============================
+Target                                              Limit                   1.2.1 (run 027)               1.3 (run 042)
+==================================================  ======================  ============================  ============================
+Cells moved, added, removed                         0, 47, 34               0, 47, 30                     0, 47, 30
+Nets rerouted                                       at most 200             149                           116
+Frozen table against the base                       unchanged, removed      pass, 30 excepted             pass, 30 excepted
+                                                    cells excepted
+Setup, func, SS / TT / FF                           0 ps                    +8.7 / +258.4 / +398.0 ps     +8.8 / +259.2 / +398.4 ps
+Hold, func, SS / TT / FF                            0 ps                    +23.2 / +16.7 / +5.2 ps       +23.4 / +15.2 / +4.1 ps
+Setup, shift, SS / TT / FF                          0 ps                    +6,846 / +7,130 / +7,283 ps   +6,830 / +7,119 / +7,275 ps
+Hold, shift, SS / TT / FF                           0 ps                    +2.7 / +10.8 / +5.2 ps        +2.6 / +9.8 / +4.1 ps
+Insertion at SS, latest (mean), clk_dsp             at most 350 ps          340.7 (308.1) ps              340.5 (308.8) ps
+Insertion at SS, latest (mean), clk_afe             at most 350 ps          315.5 (274.7) ps              284.5 (275.3) ps
+Skew at SS, clk_dsp / clk_afe / clk_oam / clk_reg   at most 80 ps           55.6 / 46.1 / 1.6 / 1.9 ps    55.3 / 12.1 / 2.0 / 1.9 ps
+Spread on scan_clk, shift, SS / FF                  at most 80 ps           88.2 / 44.4 ps, not judged    57.4 / 40.0 ps
+Hold buffers, SLVT cells                            under 10%, at most 35%  4.17%, 0.51%                  4.17%, 0.51%
+Static IR drop, VSS                                 at most 3%              2.63%                         2.63%
+Trunk on M6 and M7                                  0.16 um                 0.032 um                      0.160 um
+Throughput, latency (patched bench)                 at least 3,700 Mb/s,    3,705.8 Mb/s, 1,145 cycles    3,705.8 Mb/s, 1,145 cycles
+                                                    at most 1,250 cycles
+Power at TT, workload                               reported                148.8 mW                      148.8 mW
+==================================================  ======================  ============================  ============================
+
+The 1,200 MHz grade (signoff/dmtrx_1200.toml) is given in the following
+table.
+
+==================================================  ======================  ============================  ============================
+Target                                              Limit                   1.2.1 (run 036)               1.3 (run 042)
+==================================================  ======================  ============================  ============================
+Throughput, latency (bench at 833.3 ps)             at least 3,947 Mb/s,    3,953.1 Mb/s, 1,145 cycles    3,953.1 Mb/s, 1,145 cycles
+                                                    at most 1,250 cycles
+Setup, func, SS / TT / FF                           0 ps                    +8.0 / +212.1 / +310.9 ps     +7.9 / +211.8 / +312.7 ps
+Hold, func, SS / TT / FF                            0 ps                    +17.6 / +14.0 / +8.3 ps       +22.0 / +14.1 / +4.3 ps
+Setup, shift, SS / TT / FF                          0 ps                    +6,801 / +7,100 / +7,262 ps   +6,790 / +7,092 / +7,256 ps
+Hold, shift, SS / TT / FF                           0 ps                    +9.2 / +10.9 / +8.3 ps        +6.7 / +13.8 / +4.3 ps
+Insertion at SS, latest, clk_dsp / clk_afe          at most 350 ps          333.2 / 318.5 ps              334.8 / 279.2 ps
+Skew at SS, clk_dsp / clk_afe / clk_oam / clk_reg   at most 80 ps           47.0 / 55.3 / 2.0 / 1.9 ps    46.4 / 14.6 / 1.7 / 1.9 ps
+Spread on scan_clk, shift, SS / FF                  at most 80 ps           70.1 / 39.1 ps                46.4 / 39.8 ps
+Hold buffers, SLVT cells                            under 10%, at most 35%  4.13% (5,541), 0.80%          4.13% (5,538), 0.80%
+Static IR drop, VSS / VDD                           at most 3%              2.76% / 2.47%                 2.76% / 2.47%
+Die area, pins and outline of 1.1                   at most 25,965 um2      25,964 um2, unchanged         25,964 um2, unchanged
+Trunk on M6 and M7                                  0.16 um                 0.032 um                      0.160 um
+Routing, DRC, LVS                                   clean                   clean                         clean
+Power at TT on the workload (leakage)               reported                156.3 mW (1.9 mW)             156.3 mW (1.9 mW)
+Standard cells, final database                      reported                70,625                        70,620
+==================================================  ======================  ============================  ============================
+
+Hold at FF fell by 1.1 ps in the base and the ECO and by 4.0 ps in the
+grade, where the ECO repairs only what fails. Every figure meets its
+limit. The worst margins of 1.3 are the base's shift hold of +2.8 ps at
+SS, hold of +4.1 ps at FF and setup of +6.5 ps at SS, and the grade's
+hold of +4.3 ps at FF.
+
+7.4 Open items
+--------------
+
+Release 1.3 closes the trunk width (section 6.3), the rule spacing shape
+of release 1.2, the shift-mode spread of releases 1.0.1 and 1.1 (section
+3.5), and the first line of the ECO's views (section 4.6). The following
+items stay open:
+
+* Repeatability of the grade. Its database from global routing on
+  differs between clean builds, while its netlist, final DEF and views
+  repeat (section 5.6). Run 041 found that the pin access of the global
+  routing stage, at 8 threads, numbers 12 of 239,469 access points in the
+  order its threads finish. Running it at one thread would take about
+  18 minutes in place of 2.4, and was not tried.
+* The trunk's M6 and M7 segments are read by an ECO's router at the
+  default width while it routes other nets, so the rule's spacing to
+  them is measured afterwards by the rule spacing check, not ensured by
+  construction.
+* The other open items of sections 3.5, 4.6 and 5.6 (review item M2, the
+  four mutant survivors, the DRC windows, the macros' estimates, the LVS
+  without device extraction, repeatability on one machine only, the
+  levers of run 035) stand for 1.3.

@@ -22,14 +22,20 @@ where one driven from the north edge would spread its taps by several
 times that. Feed and trunk nets run on M6 and M7 under a non-default rule
 of 0.16 um width, the next width that the kit's width table allows above
 the minimum of 0.032 um, with 0.072 um spacing on M6 and M7 and twice the
-spacing below. Twice the minimum width is not in that table on M4 (rule
-M4.W.3), and on M5 it left markers that the router did not clear. The
-ECO's route, which runs with the rule taken off these nets, writes them
-back at the default width along the same path, so the final layouts
-carry them at 0.032 um (Morwong-DMTRX Release Notes, section 6.3). Repair
-buffers that land on a port's net ahead of a clock mux are moved to the
-mux input pin, since a buffer left midway on that wire delayed clk_afe by
-110 ps.
+minimum spacing on M3 to M5, where they drop to the taps. Twice the
+minimum width is not in that table on M4 (rule M4.W.3), and on M5 it left
+markers that the router did not clear. On M1 and M2 the rule keeps the
+layer's spacing, because the router draws the pin access there under the
+default rule and an ECO's route, which reads the stored wire without that
+taper, would otherwise find the pin stubs too close to the rails and lay
+the trunk again. The rule stays on through every detailed route, the ECO
+routes included, and the final layouts carry the feed and trunk at
+0.16 um. Each detailed route stops when a ruled net loses its rule, its
+wire or its path, or has a segment narrower than the rule, and the rule's
+spacing to every other net is checked on the final layout
+(Morwong-DMTRX Release Notes, section 7). Repair buffers that land on a
+port's net ahead of a clock mux are moved to the mux input pin, since a
+buffer left midway on that wire delayed clk_afe by 110 ps.
 
 The registers and small clock gates of clk_dsp are sorted by height and
 cut into eight bands of equal count (851 sinks each), and each band has a
@@ -75,8 +81,12 @@ on the nearest leaf all the same. The clk_afe reset synchronizer stands
 80 um from the AFE input registers, and its leaf wire was 110 um long,
 with 70 ps of clock slew at TT against a limit of 60 ps. A register more
 than 50 um from its leaf buffer therefore gets a buffer of the leaf's
-cell halfway along; in the current layout the two flops of the clk_afe
-reset synchronizer do.
+cell halfway along, fed from the leaf buffer's input, so that it sits at
+the same level as the leaf. In the current layout the two flops of the
+clk_afe reset synchronizer do. Fed from the leaf's output, as in releases
+1.0.1 to 1.2.1, the extra level put them 40 ps after the other clk_afe
+registers at SS, and in shift mode, where all trees carry scan_clk, they
+were the latest of all registers.
 
 11.2 Macro clocks
 -----------------
@@ -218,4 +228,10 @@ again (-16.3 ps at FF in run 023). The shift session of the ECO stage
 extracted routes with the same procedure (``flow/shift_balance.tcl``),
 which brought the worst shift hold to -1.7 ps with 6 more delay buffers,
 and then repairs only what still fails, at a 5 ps margin.
+
+Since all registers are on one clock in shift mode, the spread of their
+arrival, from the earliest to the latest register with the macros left
+out, is held to the skew limit of 80 ps. The project's clock check judges
+it in every configuration, at SS and FF (57.4 and 40.0 ps in the base of
+run 042).
 
