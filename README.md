@@ -23,7 +23,7 @@ M7 in red.
 
 The locked targets and the figures of the three layouts of release 1.3
 are given in the following table, from run 042, the working build of
-release 1.3. The figures of earlier releases, and a before-and-after
+release 1.3, whose figures the release run (run 043) repeated. The figures of earlier releases, and a before-and-after
 table for each configuration, are in the Morwong-DMTRX Release Notes,
 sections 3.3, 4.4, 5.4 and 7.3. Slack is the worst over all paths of the
 mode, and every total negative slack is 0. Power and drop rest on the
@@ -114,7 +114,7 @@ runs, are listed in the following table.
 | 1.1 | 8ff9d2e | signoff/dmtrx_eco.toml | SIGNOFF PASS dmtrx_eco: 30 passed, 31 passed with `--release` (run 032) | 027 (ECO), 028 (clean checkout) |
 | 1.2 | 1f5c046 | signoff/dmtrx_1200.toml | SIGNOFF PASS dmtrx_1200: 30 passed, 31 passed with `--release` (run 037) | 036 (layout and sign-off), 037 (`make signoff` release run) |
 | 1.2.1 | ee1b117 | all three | SIGNOFF PASS dmtrx, dmtrx_eco and dmtrx_1200: 31 passed each, with `--release`, from an empty build/ | 040 (`make signoff` release run, 7,907 s) |
-| 1.3 | the commit that adds this row | all three | SIGNOFF PASS dmtrx, dmtrx_eco and dmtrx_1200: 31 passed each, with `--release`, in the working build | 041 (trunk rule, checks), 042 (working build); the release run from an empty build/ is still to be run |
+| 1.3 | 9dc34c0 | all three | SIGNOFF PASS dmtrx, dmtrx_eco and dmtrx_1200: 31 passed each, with `--release`, from an empty build/ | 041 (trunk rule, checks), 042 (working build), 043 (`make signoff` release run, 8,325 s) |
 
 Release 1.3 builds all three layouts again. The clk_dsp feed and trunk
 keep their non-default rule through every detailed route and are drawn
@@ -128,13 +128,21 @@ own checks measure the rule's spacing and the trunk's drawn width. The
 clk_afe reset synchronizer no longer sits a tree level below the other
 clk_afe registers, so the shift-mode spread over all scan_clk registers
 is 57.4 ps at SS in the base (88.1 ps before) and is judged in every
-configuration (Morwong-DMTRX Release Notes, section 7).
+configuration (Morwong-DMTRX Release Notes, section 7). Its release run
+(run 043) built all three layouts from an empty build/ with an empty HOME
+in one `make signoff SIGNOFF_FLAGS=--release`, which ended after 8,325 s
+with the three verdicts of the table above, every own check and view
+check passing, and `make signoff: releases 1.0.1, 1.1 and 1.2 passed`. Its
+netlists, final DEFs, GDS (time stamps aside) and views equal run 042's,
+and so do the base's and the ECO's databases (runs/043_release_1_3.rst).
 
 ## Status
 
-Release 1.3 is signed off in the working build (run 042): each of the
-three configurations passed the `signoff` command with `--release` (31
-checks each), its nine own checks and its six view checks. The RTL is
+Release 1.3 (commit 9dc34c0) is signed off: from an empty build/ (run
+043) each of the three configurations passed the `signoff` command with
+`--release` (31 checks each), its nine own checks and its six view
+checks. The figures above are run 042's, which run 043 repeated. After
+the release commit only this README and runs/ changed. The RTL is
 frozen, and a later change needs a reason from a report, a review or a
 failing test. The design is flat. Closed are the specifications and
 review record, the model, the RTL, the testbench with coverage, mutants
@@ -145,8 +153,6 @@ the hand-off views with the integration notes. What the sign-off leaves
 out is given in the Morwong-DMTRX Release Notes, section 1.3. The
 following items are open:
 
-- Release run of 1.3: `make signoff SIGNOFF_FLAGS=--release` from a fresh
-  clone with an empty build/ has not been run yet for this commit.
 - Performance: the tone SNR without upsampling is about 18 dB (review item
   M2), a listed limit. At the default carrier 8.3% of the delivered bits
   are wrong (Release Notes, section 3.4).
@@ -164,10 +170,10 @@ following items are open:
   found.
 - Repeatability of the grade: its netlist, final DEF and views repeat,
   but its databases from global routing on differ between clean builds.
-  The global routing stage's pin access, at 8 threads, numbers 12 of
-  239,469 access points in the order its threads finish (run 041). At one
-  thread it would take about 18 minutes in place of 2.4, which was not
-  tried.
+  The global routing stage's pin access, at 8 threads, numbers a few of
+  about 239,000 access points (12 in run 041's pair, 42 in run 043's) in
+  the order its threads finish. At one thread it would take about 18
+  minutes in place of 2.4, which was not tried.
 - The router of an ECO reads the trunk's stored M6 and M7 segments at the
   default width while it routes other nets, so the rule's spacing to them
   is measured afterwards by the rule spacing check, not ensured by
