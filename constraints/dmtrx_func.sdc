@@ -130,8 +130,11 @@ foreach clock {clk_dsp clk_afe clk_oam clk_reg} {
 # The register port and the OAM link cross through two-flop synchronizers,
 # with held data and Gray pointers. Every path of a crossing is bounded to one
 # period of its destination clock, clock latencies aside, so that held data
-# settles before the synchronized control that qualifies it. Hold has no
-# meaning between unrelated clocks and is cut on the same paths.
+# settles before the synchronized control that qualifies it. The OAM FIFO
+# write pointer has a tighter bound of its own. The read pointer steps at most
+# once per clk_oam cycle and each toggle at most once per access or message,
+# far apart compared with their bounds. Hold has no meaning between unrelated
+# clocks and is cut on the same paths.
 
 # register request toggle and held address and data into clk_dsp
 set_max_delay $clk_dsp_period -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_dsp]
@@ -143,15 +146,22 @@ set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_dsp] -to [get_cl
 # unrelated clocks, no hold
 set_false_path -hold -from [get_clocks clk_dsp] -to [get_clocks clk_reg]
 
-# OAM FIFO read pointer into clk_dsp
+# OAM FIFO read pointer and accepted check word toggle into clk_dsp
 set_max_delay $clk_dsp_period -ignore_clock_latency -from [get_clocks clk_oam] -to [get_clocks clk_dsp]
 # unrelated clocks, no hold
 set_false_path -hold -from [get_clocks clk_oam] -to [get_clocks clk_dsp]
 
-# OAM FIFO write pointer and words into clk_oam
+# OAM FIFO words and out-of-reset flag into clk_oam
 set_max_delay 6400 -ignore_clock_latency -from [get_clocks clk_dsp] -to [get_clocks clk_oam]
 # unrelated clocks, no hold
 set_false_path -hold -from [get_clocks clk_dsp] -to [get_clocks clk_oam]
+
+# OAM FIFO write pointer into clk_oam. The pointer can step at every clk_dsp
+# edge, so its bits are bounded to one clk_dsp period: their skew then stays
+# below the time between two steps, and a clk_oam edge samples the old or the
+# new pointer. The held words are read only behind it.
+set_max_delay $clk_dsp_period -ignore_clock_latency \
+  -from [get_cells {u_oam.u_write.write_gray*}] -to [get_cells {u_oam.u_write_gray_sync.meta_q*}]
 
 # ----------------------------------------------------------------------------
 # Resets

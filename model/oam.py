@@ -10,12 +10,18 @@ def swap_symbol(symbol_count, swap_lead, swap_margin):
     return (symbol_count + swap_lead + swap_margin) & 0xFFFF
 
 
+# S may lie at most this many symbols ahead of C
+SWAP_AHEAD_LIMIT = 32759
+
+
 def committed(swap, swap_lead, symbol_count):
-    """Deadline test: (S - L - C) modulo 2^16, signed, is at least 2."""
+    """Deadline test: (S - L - C) modulo 2^16, signed, is at least 2, and
+    (S - C) modulo 2^16 is at most SWAP_AHEAD_LIMIT."""
     difference = (swap - swap_lead - symbol_count) & 0xFFFF
     if difference >= 0x8000:
         difference -= 0x10000
-    return difference >= 2
+    ahead = (swap - symbol_count) & 0xFFFF
+    return difference >= 2 and ahead <= SWAP_AHEAD_LIMIT
 
 
 def message(entries, swap, late=False):

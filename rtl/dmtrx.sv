@@ -84,6 +84,7 @@ module dmtrx #(
   logic rst_afe_link;
   logic rst_oam_link;
   logic rst_oam_far;
+  logic rst_oam_dsp;
   logic rst_reg_link;
   logic rst_reg_far;
 
@@ -119,6 +120,14 @@ module dmtrx #(
     .clk      (oam_clk),
     .rst_in_n (oam_link_rst_n),
     .rst_out  (rst_oam_far)
+  );
+
+  // The DSP reset in clk_oam alone: it holds oam_valid at 0 and clears the
+  // report of accepted check words, which a reset of the link keeps
+  reset_sync u_rst_oam_dsp_sync (
+    .clk      (oam_clk),
+    .rst_in_n (rst_dsp_n),
+    .rst_out  (rst_oam_dsp)
   );
 
   reset_sync u_rst_reg_link_sync (
@@ -366,6 +375,7 @@ module dmtrx #(
   logic        link_ready;
   logic        link_empty;
   logic        link_up;
+  logic        link_last_taken;
 
   loading_engine u_loader (
     .clk               (dsp_clk),
@@ -407,11 +417,13 @@ module dmtrx #(
     .link_last         (link_last),
     .link_ready        (link_ready),
     .link_empty        (link_empty),
-    .link_up           (link_up)
+    .link_up           (link_up),
+    .link_last_taken   (link_last_taken)
   );
 
   oam_link u_oam (
     .clk_dsp      (dsp_clk),
+    .rst_dsp      (rst_dsp),
     .rst_oam_link (rst_oam_link),
     .link_valid   (link_valid),
     .link_data    (link_data),
@@ -419,8 +431,10 @@ module dmtrx #(
     .link_ready   (link_ready),
     .link_empty   (link_empty),
     .link_up      (link_up),
+    .last_taken   (link_last_taken),
     .clk_oam      (oam_clk),
     .rst_oam_far  (rst_oam_far),
+    .rst_oam_dsp  (rst_oam_dsp),
     .oam_data     (oam_data),
     .oam_valid    (oam_valid),
     .oam_last     (oam_last),

@@ -97,7 +97,10 @@ module gearbox (
 
   assign restart_event = offset_write || reset_seen_q;
   assign start_count   = (sample_offset == 10'd0) ? 10'd0 : SYMBOL_SIZE - sample_offset;
-  assign pass          = emit && !restart_event && !rst_gearbox && (passing_q || count_q == 10'd0);
+  // Only registers make pass and symbol_start, never rst_gearbox itself: it
+  // asserts asynchronously and would advance some bits of the symbol numbers,
+  // which it does not clear, and not others. valid_q takes the reset.
+  assign pass          = emit && !restart_event && (passing_q || count_q == 10'd0);
   assign symbol_start  = pass && count_q == 10'd0;
 
   always_ff @(posedge clk) begin

@@ -45,10 +45,19 @@ module loading_engine (
   output logic        link_last,
   input  logic        link_ready,
   input  logic        link_empty,
-  input  logic        link_up
+  input  logic        link_up,
+  input  logic        link_last_taken
 );
 
   localparam logic [15:0] HEADER = 16'h4C54;
+
+  // clk_dsp cycles that the engine waits, after the link goes down with the
+  // committed check word in it, for the report that the framer took the word.
+  // A reset of the link reaches the clk_oam side within 6.4 ns (its bounded
+  // path), which then transfers at most once more, at its next edge (6.4 ns);
+  // the report crosses in at most three cycles (2.7 ns). 17.4 cycles in all,
+  // from the reset's assertion, which the link's going down follows.
+  localparam logic [4:0]  ARM_WAIT = 5'd24;
 
   // One-hot states
   localparam int S_IDLE       = 0;
@@ -287,10 +296,13 @@ module loading_engine (
   logic signed [17:0] span;
   logic signed [17:0] span_sum;
   logic [15:0] deadline_distance;
+  logic [15:0] swap_ahead;
   logic        deadline_late;
   logic        deadline_late_q;
   logic        link_taken;
   logic        abort;
+  logic        arm_lost;
+  logic [4:0]  arm_wait_q;
   logic        abandon;
   logic        pipeline_busy;
 
@@ -379,18 +391,28 @@ module loading_engine (
   assign span     = $signed({high_q[16], high_q}) - $signed({low_q[16], low_q});
   assign span_sum = $signed({high_q[16], high_q}) + $signed({low_q[16], low_q});
 
-  // Deadline: (S - L - C) mod 2^16, signed, at least 2. The result is
-  // registered for timing, so the count that decides is the one two cycles
-  // before the check word is offered.
+  // Deadline: (S - L - C) mod 2^16, signed, at least 2, and S no more than
+  // 32,759 symbols ahead of C: the swap takes every frame F with (F - S) mod
+  // 2^16 below 2^15 as due, and the frames that come out of the FFT before S
+  // trail C by fewer than 8 symbols. The result is registered for timing,
+  // so the count that decides is the one two cycles before the check word is
+  // offered.
   assign deadline_distance = swap_symbol_q - swap_lead - symbol_count;
-  assign deadline_late     = deadline_distance[15] || (deadline_distance < 16'd2);
+  assign swap_ahead        = swap_symbol_q - symbol_count;
+  assign deadline_late     = deadline_distance[15] || (deadline_distance < 16'd2)
+                          || swap_ahead[15] || (&swap_ahead[14:3]);
 
   always_ff @(posedge engine_clk) begin
     deadline_late_q <= deadline_late;
   end
 
+  // A reset of the link cuts a message in flight. Once the committed check
+  // word is in the link, the engine waits ARM_WAIT cycles for the report
+  // that the framer took it, and the message is cut only if none comes.
   assign link_taken = link_valid_q && link_ready;
-  assign abort      = in_flight_q && !link_up;
+  assign arm_lost   = !link_up || arm_wait_q != 5'd0;
+  assign abort      = in_flight_q && (state_q[S_ARM] ? arm_wait_q == ARM_WAIT && !link_last_taken
+                                                     : !link_up);
   assign abandon    = state_q[S_CHECK_WORD] && link_taken && late_q && !(retries_q < retry_limit);
 
   assign pipeline_busy = snr_read_q | snr_delay1_q | snr_delay2_q | snr_valid_q | cost_valid_q
@@ -443,7 +465,7 @@ module loading_engine (
     target[S_CHECK]       = only(S_CHECK_WORD);
     leave[S_CHECK_WORD]   = link_taken;
     target[S_CHECK_WORD]  = !late_q ? only(S_ARM) : abandon ? only(S_IDLE) : only(S_HEADER);
-    leave[S_ARM]          = link_empty;
+    leave[S_ARM]          = link_last_taken;
     target[S_ARM]         = only(S_PENDING);
     leave[S_PENDING]      = swap_done;
     target[S_PENDING]     = only(S_IDLE);
@@ -495,7 +517,15 @@ module loading_engine (
       message_late_q      <= state_q[S_CHECK] && !link_valid_q && link_empty && deadline_late_q;
       message_abandoned_q <= abandon;
       link_aborted_q      <= abort;
-      swap_arm_q          <= state_q[S_ARM] && link_empty && !abort;
+      swap_arm_q          <= state_q[S_ARM] && link_last_taken;
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    if (rst || !state_q[S_ARM]) begin
+      arm_wait_q <= '0;
+    end else if (arm_lost && arm_wait_q != ARM_WAIT) begin
+      arm_wait_q <= arm_wait_q + 5'd1;
     end
   end
 
@@ -843,7 +873,7 @@ module loading_engine (
         retries_q <= retries_q + 4'd1;
       end
 
-      if (abort || abandon || (state_q[S_ARM] && link_empty)) begin
+      if (abort || abandon || (state_q[S_ARM] && link_last_taken)) begin
         in_flight_q  <= 1'b0;
         link_valid_q <= 1'b0;
       end

@@ -4,12 +4,14 @@
 module oam_fifo_read (
   input  logic          clk,
   input  logic          rst,
+  input  logic          rst_dsp,
 
   input  logic [135:0]  entries,
   input  logic [3:0]    write_gray,
   input  logic          far_up,
   output logic [3:0]    read_gray,
   output logic          near_up,
+  output logic          last_toggle,
 
   output logic [15:0]   oam_data,
   output logic          oam_valid,
@@ -29,6 +31,7 @@ module oam_fifo_read (
   logic [15:0] data_q;
   logic        valid_q;
   logic        last_q;
+  logic        last_toggle_q;
 
   // Gray to binary
   assign write_pointer[3] = write_gray[3];
@@ -66,10 +69,24 @@ module oam_fifo_read (
     end
   end
 
-  assign read_gray = read_gray_q;
-  assign near_up   = near_up_q;
-  assign oam_data  = data_q;
-  assign oam_valid = valid_q;
-  assign oam_last  = last_q;
+  // Last words accepted at the port. rst selects the reset of the port and
+  // the FIFO, and a word taken at the edge that takes it is still counted
+  // here, where only the DSP reset clears the toggle.
+  always_ff @(posedge clk) begin
+    if (rst_dsp) begin
+      last_toggle_q <= 1'b0;
+    end else if (taken && last_q) begin
+      last_toggle_q <= ~last_toggle_q;
+    end
+  end
+
+  // The DSP reset holds oam_valid at 0 from its assertion on, without waiting
+  // for a clk_oam edge, so that no word passes the port once it has asserted.
+  assign read_gray   = read_gray_q;
+  assign near_up     = near_up_q;
+  assign last_toggle = last_toggle_q;
+  assign oam_data    = data_q;
+  assign oam_valid   = valid_q & ~rst_dsp;
+  assign oam_last    = last_q;
 
 endmodule

@@ -131,7 +131,7 @@ module reg_bank (
       sample_offset_q      <= '0;
       symbol_count_value_q <= '0;
       swap_lead_q          <= 16'd64;
-      swap_margin_q        <= 16'd16;
+      swap_margin_q        <= 16'd64;
       mu_shift_q           <= 5'd12;
       lms_enable_q         <= 1'b1;
       window_log2_q        <= 4'd4;

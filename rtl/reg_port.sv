@@ -144,7 +144,11 @@ module reg_port (
     .sync_out (request_sync)
   );
 
-  assign access_start = !rst_reg_link && !bank_wait_q && reg_up_sync
+  // Only registers make access_start, never rst_reg_link itself: it asserts
+  // asynchronously and would load some of the held request's flops and not
+  // others. A request that starts at the edge that takes the reset loads
+  // whole, and the reset then clears access_req_q.
+  assign access_start = !bank_wait_q && reg_up_sync
                       && request_sync != acknowledge_toggle_q && access_idle;
 
   always_ff @(posedge clk_dsp) begin

@@ -87,8 +87,8 @@ reason = "register port request and acknowledge toggles, the interrupt level, an
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_oam.u_write.write_gray", "u_oam.read_gray", "u_oam.u_write.near_up", "u_oam.read_up"]
-reason = "OAM FIFO Gray pointers and each side's out-of-reset flag, each through a two-flop synchronizer"
+from   = ["u_oam.u_write.write_gray", "u_oam.read_gray", "u_oam.u_write.near_up", "u_oam.read_up", "u_oam.last_toggle"]
+reason = "OAM FIFO Gray pointers, each side's out-of-reset flag and the toggle of accepted last words, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"

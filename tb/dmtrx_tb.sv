@@ -1491,7 +1491,7 @@ module dmtrx_tb;
     reg_expect(IRQ_STATUS, 32'h0, '1, what);
     reg_expect(EVENT_COUNTS, 32'h0, '1, what);
     reg_expect(SWAP_LEAD, 32'h0000_0040, '1, what);
-    reg_expect(SWAP_MARGIN, 32'h0000_0010, '1, what);
+    reg_expect(SWAP_MARGIN, 32'h0000_0040, '1, what);
     reg_expect(BIT_TARGET, 32'h0000_0700, '1, what);
     reg_expect(LMS_CONTROL, 32'h0000_010C, '1, what);
     reg_expect(CARRIER_LEVEL, 32'h0, '1, what);
@@ -2513,7 +2513,7 @@ module dmtrx_tb;
     rw.push_back('{IRQ_ENABLE,       32'h0000_0000, 32'h0000_003F});
     rw.push_back('{SAMPLE_OFFSET,    32'h0000_0000, 32'h0000_03FF});
     rw.push_back('{SWAP_LEAD,        32'h0000_0040, 32'h0000_FFFF});
-    rw.push_back('{SWAP_MARGIN,      32'h0000_0010, 32'h0000_FFFF});
+    rw.push_back('{SWAP_MARGIN,      32'h0000_0040, 32'h0000_FFFF});
     rw.push_back('{LMS_CONTROL,      32'h0000_010C, 32'h0000_011F});
     rw.push_back('{SNR_CONTROL,      32'h0000_0104, 32'h0000_010F});
     rw.push_back('{BIT_TARGET,       32'h0000_0700, 32'h0000_07FF});
@@ -2674,12 +2674,12 @@ module dmtrx_tb;
     reg_write32(IRQ_ENABLE, 32'h0000_0004);
     engine_run(int'(params[P_RUN]), int'(params[P_RUN + 1]), -1, "engine on the cleared snapshot", message);
     if (message >= 0) begin
-      if (received[message][MESSAGE_WORDS - 2] !== 16'd80 || !received_committed[message]) begin
-        fail($sformatf("message S %0d committed %0b, expected S 80 committed",
+      if (received[message][MESSAGE_WORDS - 2] !== 16'd128 || !received_committed[message]) begin
+        fail($sformatf("message S %0d committed %0b, expected S 128 committed",
                        received[message][MESSAGE_WORDS - 2], received_committed[message]));
       end
     end
-    reg_expect(SWAP_SYMBOL, 32'd80, '1, "SWAP_SYMBOL of the message");
+    reg_expect(SWAP_SYMBOL, 32'd128, '1, "SWAP_SYMBOL of the message");
     reg_expect(STATUS, 32'h0000_000C, 32'h0000_001C, "ENGINE_BUSY and SWAP_PENDING, table A");
     reg_expect(IRQ_STATUS, 32'h0, '1, "IRQ_STATUS after an accepted START");
     if (reg_irq !== 1'b0) fail("reg_irq is 1 with IRQ_STATUS clear");
