@@ -149,8 +149,9 @@ When rst_dsp_n asserts during an access, the access is aborted and is
 performed again after the reset. Its earlier effect, if any, is removed by
 the reset and the initialization sweep, so exactly one copy of the access
 takes effect. When rst_reg_n asserts during an access, the hub, which shares
-that reset, drops reg_req; a write already passed to clk_dsp is performed
-exactly once, and nothing else of the access remains.
+that reset, drops reg_req; a write or a read already passed to clk_dsp is
+performed exactly once, a 64-bit window read then loading DATA_HIGH, and
+nothing else of the access remains.
 
 Addresses are byte addresses of 32-bit registers. reg_addr[1:0] is ignored.
 A read of an address that is not listed returns 0, and a write to it has no
@@ -169,9 +170,9 @@ The registers are listed in the following table. Each is reset by rst_dsp_n
 to the value shown. RW registers read back as written, with unused bits at
 0. SYMBOL_COUNT is the exception, and reads as section 2.7 gives.
 
-========  ====================  ====  ===========  =====================================================
+========  ====================  ====  ===========  =============================================================
 Address   Name                  Type  Reset        Fields
-========  ====================  ====  ===========  =====================================================
+========  ====================  ====  ===========  =============================================================
 0x0000    ID                    RO    0x444D5452   block identifier
 0x0004    STATUS                RO    --           see 2.2
 0x0008    IRQ_STATUS            W1C   0            see 2.3
@@ -184,11 +185,11 @@ Address   Name                  Type  Reset        Fields
 0x0024    SNR_CONTROL           RW    0x00000104   bits 3:0 WINDOW_LOG2, bit 8 SNR_ENABLE
 0x0028    BIT_TARGET            RW    1792         bits 10:0 bit target, at most 1792
 0x002C    ENERGY_BUDGET         RW    0x1AE89F99   bits 31:0 energy budget
-0x0030    GAP_LOG2              RW    0x0000_0300  bits 15:0 log2 of the SNR gap, Q8.8
+0x0030    GAP_LOG2              RW    0x0000_0300  bits 15:0 log2 of the SNR gap, signed Q8.8
 0x0034    CARRIER_PHASE         RW    0            bits 15:0 carrier phase, 2^-16 turn
 0x0038    CARRIER_LEVEL         RW    0            bits 13:0 carrier level, unsigned
 0x003C    TRAINING_SYMBOLS      RW    0            bits 15:0 training symbols after restart
-0x0040    ENGINE_CONTROL        WO    --           bit 0 START
+0x0040    ENGINE_CONTROL        WO    --           bit 0 START, reads 0
 0x0044    EVENT_COUNTS          RO    0            see 2.5
 0x0048    SWAP_SYMBOL           RO    0            bits 15:0 S of the last message
 0x004C    RETRY_LIMIT           RW    3            bits 3:0 resends before a message is abandoned
@@ -197,11 +198,11 @@ Address   Name                  Type  Reset        Fields
 0x1400    LOAD_SHADOW[256]      RW    bring-up     shadow loading table
 0x1800    LIMITS[256]           RW    0x7FFF0400   bits 15:0 update limit, bits 31:16 tap bound
 0x1C00    SNR[256]              RO    0            bits 15:0 snapshot, log2 ratio in Q8.8
-0x2000    INCREMENT[256]        RO    --           bits 15:0 incremental energy, Q8.8 log2
+0x2000    INCREMENT[256]        RO    --           bits 15:0 incremental energy, Q8.8 log2, bits 31:16 read 0
 0x2400    TAP[256]              RW    see 2.6      64-bit: I in 31:0, Q in 63:32
 0x2800    ERROR_POWER[256]      RO    0            64-bit error power sum
 0x2C00    DECISION_POWER[256]   RO    0            64-bit decision power sum
-========  ====================  ====  ===========  =====================================================
+========  ====================  ====  ===========  =============================================================
 
 A memory window holds one word per tone, tone k at base + 4k. A read of a
 64-bit word returns bits 31:0 and loads bits 63:32 into DATA_HIGH. A write of
@@ -222,17 +223,17 @@ the model (functional specification, section 10.2).
 
 The STATUS fields are listed below.
 
-===  ================  ========================================================
+===  ================  =================================================================================
 Bit  Name              Meaning
-===  ================  ========================================================
+===  ================  =================================================================================
 0    INIT_DONE         the initialization sweep has finished
 1    ALIGNED           the gearbox has passed count 0 since the last restart
 2    ENGINE_BUSY       the loading engine is between a start and its end
 3    SWAP_PENDING      a committed message waits for its swap symbol
 4    ACTIVE_TABLE      0: u_load_a is active, 1: u_load_b is active
-5    TRAINING          training symbols are being processed
+5    TRAINING          1 from the start of a training frame until the next frame starts or a restart
 6    SNAPSHOT_RUNNING  a snapshot pass is in progress
-===  ================  ========================================================
+===  ================  =================================================================================
 
 2.3 IRQ_STATUS
 --------------
@@ -272,12 +273,14 @@ that the test leaves before its count reaches S - L. A committed message
 carries the correct check word. Once that word has been accepted at the OAM
 port, SWAP_PENDING rises and the tables swap at the first tone of frame S.
 A message that fails the test carries an inverted check word, sets
-MESSAGE_LATE, increments LATE_COUNT, and is sent again with a new S. After
-RETRY_LIMIT resends the message is abandoned: the engine ends,
-MESSAGE_ABANDONED is set, and the tables do not swap. Every late message
-counts, so an abandoned run counts RETRY_LIMIT + 1. GAP_LOG2, BIT_TARGET and
-ENERGY_BUDGET are taken at the start, SWAP_LEAD and SWAP_MARGIN at each
-header.
+MESSAGE_LATE, increments LATE_COUNT, and is sent again with a new S. The
+resend's header, and with it S, is written as soon as the late check word
+has entered the link. After RETRY_LIMIT resends the message is abandoned:
+the engine ends, MESSAGE_ABANDONED is set, and the tables do not swap. An
+abandoned run ends when its last check word enters the link. Every late
+message counts, so an abandoned run counts RETRY_LIMIT + 1. GAP_LOG2,
+BIT_TARGET and ENERGY_BUDGET are taken at the start, SWAP_LEAD and
+SWAP_MARGIN at each header.
 
 The swap happens at the first tone of the first frame whose number F has
 (F - S) modulo 2^16 below 2^15. It makes the shadow table active, sets
@@ -304,7 +307,9 @@ Bits     Name                Counts
 Register-port accesses to a memory use the free slots of its access pattern,
 so they take a few clk_dsp cycles longer than register accesses and never
 disturb the data path. An INCREMENT read while the engine runs its passes
-waits for a free slot, up to 270 clk_dsp cycles. Writes to read-only
+waits for a free slot, up to 270 clk_dsp cycles. An SNR read during the
+engine's first pass and a LOAD_SHADOW read during its final pass wait for
+the pass to end, also up to 270 clk_dsp cycles. Writes to read-only
 windows complete without effect.
 
 A tap write takes effect from the next read of that tone's tap by the
@@ -312,7 +317,8 @@ equalizer. When the write lands between the LMS update's read and write of
 the same tone, the port write wins and that tone's update is dropped for
 this symbol. A write to LOAD_ACTIVE or LIMITS takes effect at the next
 read of that entry by the data path, which can fall in the current symbol.
-A write to LOAD_SHADOW while the engine is busy is ignored.
+A write to LOAD_SHADOW is ignored when ENGINE_BUSY is 1 in the clk_dsp
+cycle in which the register bank takes it.
 
 Loading entries hold the bit count in bits 3:0 (0 to 8, values above 8 are
 taken as 8) and the gain in bits 15:4 (unsigned Q4.8, 256 is 1.0). The
@@ -356,8 +362,12 @@ rst_afe_n   resets the AFE capture and the gearbox crossing. The data path
 rst_oam_n   resets the OAM link's clock domain and its FIFO. A message in
             flight is cut: LINK_ABORTED is set, ABORT_COUNT increments and
             the engine ends without a swap.
+            A message is in flight from its header until SWAP_PENDING or
+            MESSAGE_ABANDONED.
 rst_reg_n   resets the register port and its handshake. A pending read is
-            dropped. Register contents are kept.
+            dropped. Register contents are kept, except DATA_HIGH, which a
+            64-bit window read already passed to clk_dsp still loads
+            (section 1.5).
 ==========  ===================================================================
 
 4 Restart
@@ -369,4 +379,6 @@ sample after the restart as (544 - SAMPLE_OFFSET) modulo 544 and passes
 samples again from the next count 0. The FFT, the tone index, the packer and
 the training counter are cleared. Taps, power sums and tables are kept. An
 SNR window in progress is discarded and a new one starts with the first
-frame after the restart.
+frame after the restart. A write to SAMPLE_OFFSET while the gearbox
+crossing is in reset only sets the offset for the restart at the reset's
+end.

@@ -22,7 +22,7 @@ Port            Dir    Bits  Function
 clk             in     1     clk_dsp
 rst             in     1     rst_dsp, synchronous, active high
 scan_en         in     1     test enable of the clock gates
-restart         in     1     one-cycle pulse from the gearbox
+restart         in     1     kk_restart, one cycle after the gearbox's restart
 kk_valid        in     1     kk_re and kk_im hold a sample
 kk_re, kk_im    in     14    signed field sample
 kk_guard        in     1     the sample lies outside the FFT window

@@ -31,7 +31,7 @@ fft_valid           in    1     section 3.3
 fft_re, fft_im      in    16    section 3.3
 fft_position        in    9     section 3.3
 fft_symbol          in    16    section 3.3
-restart             in    1     one-cycle pulse from the gearbox
+restart             in    1     kk_restart, one cycle after the gearbox's restart
 mu_shift            in    5     LMS_CONTROL.MU_SHIFT
 lms_enable          in    1     LMS_CONTROL.LMS_ENABLE
 window_log2         in    4     SNR_CONTROL.WINDOW_LOG2
@@ -44,7 +44,8 @@ snr_read, shadow_*  --    --    section 3.5, with engine_reading, swap_arm,
 mem_*               --    --    section 3.6
 init_done           out   1     STATUS.INIT_DONE
 active_table        out   1     STATUS.ACTIVE_TABLE
-training            out   1     STATUS.TRAINING, the last frame started was training
+training            out   1     STATUS.TRAINING, 1 from the start of a training
+                                frame until the next frame starts or a restart
 snapshot_done       out   1     event SNAPSHOT_DONE
 snapshot_skipped    out   1     event for SKIPPED_SNAPSHOTS
 ==================  ====  ====  =================================================
@@ -88,7 +89,7 @@ Cycle    Event
 17       tap written
 =======  ==================================================================
 
-The latency from the FFT output of a tone to the word that it completes is
+The latency from the FFT output of a tone to the word that it releases is
 12 cycles. A full word is held until a later tone of the same symbol brings
 bits or the symbol ends (section 7.13), so the fec_last word of a symbol
 appears 12 cycles after the FFT presents tone m = 255, or 13 cycles when
@@ -244,9 +245,10 @@ is taken for the decision, within the 3 cycles that the loading engine
 allows, and falls after the last entry is written. snapshot_done pulses 16 cycles
 after the FFT presents tone m = 255 of a completed pass. A restart during a
 pass ends it: the tones already accepted complete their writes, the other
-entries keep their old values, and snapshot_done does not pulse. The
-snapshot path's registers are clocked through ``clock_gate`` while
-snapshot_running's condition holds.
+entries keep their old values, and snapshot_done does not pulse. A pass
+whose tone m = 255 was accepted before a restart completes and pulses
+snapshot_done. The snapshot path's registers are clocked through
+``clock_gate`` while snapshot_running's condition holds.
 
 7.9 Loading tables and swap
 ---------------------------
@@ -354,24 +356,27 @@ counter, the sequence and the window count. Tones accepted before the
 restart finish their tap, sum and snapshot writes, but none reaches the
 packer after the restart cycle, and the packer drops its word in progress.
 Taps, sums and tables are kept. A tone that the FFT presents in the
-restart cycle is dropped.
+cycle of kk_restart is dropped, and one presented in the cycle before is
+still taken.
 
 7.13 Packer
 -----------
 
 The packer appends the bit_count bits of each tone to a word starting at
 bit 0. The fill pointer adds the tone's count (0 to 8) and wraps modulo 32
-in one cycle, a 5-bit add ahead of one shifter. A full word is held until
-a later tone of the same symbol brings bits, and then goes out with
-fec_valid for one cycle. At the symbol's last tone the held word and the
+in one cycle, a 5-bit add ahead of one shifter. A word that a tone fills,
+exactly or with bits left over, is held until a later tone of the same
+symbol brings bits or the symbol ends, and then goes out with fec_valid
+for one cycle. At the symbol's last tone the held word and the
 word in progress go out, the last of them with fec_last, its unused high
 bits at 0. When the last tone releases two words, the second follows in
 the next cycle. A symbol without bits sends no word, and with every tone
 at 7 bits a symbol gives exactly 56 words.
 
 A restart clears the word in progress and a held word, so a symbol cut
-short ends without fec_last. A tone presented with restart is dropped. A
-second word already released by a symbol's last tone still goes out.
+short ends without fec_last. A tone presented with kk_restart is dropped,
+and one presented in the cycle before is still taken. A second word
+already released by a symbol's last tone still goes out.
 
 7.14 Model and verification
 ---------------------------
