@@ -134,11 +134,15 @@ FORCE:
 SIGNOFF_CONFIG := signoff/dmtrx.toml
 PLACED_DB      := $(FLOW)/5_place.odb
 
-.PHONY: test bench early ci grade-bench
+.PHONY: test reset-paths bench early ci grade-bench
 
 # model and unit tests
 test:
 	python3 -m pytest -q tests
+
+# asynchronous resets into the load of a register that they do not clear
+reset-paths:
+	python3 scripts/reset_paths.py
 
 # the testbench on the RTL, with coverage and mutants. Mutants run in a
 # session of their own: run beside coverage, a bench script was once
