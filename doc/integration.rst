@@ -320,14 +320,17 @@ interface specification, section 3.
 Reset       Synchronizers in            Minimum    Effect alone
 ==========  ==========================  =========  ======================================================
 rst_dsp_n   all four domains            30 ns      every clk_dsp register and all three crossings are
-                                                   reset. On release the initialization sweep takes
-                                                   256 clk_dsp cycles before fec_valid can rise or a
+                                                   reset, and oam_valid falls as the reset asserts.
+                                                   On release the initialization sweep takes 256
+                                                   clk_dsp cycles before fec_valid can rise or a
                                                    register access is served.
 rst_afe_n   clk_afe, clk_dsp            30 ns      the AFE capture and the gearbox crossing are reset,
                                                    and the data path restarts when samples resume.
 rst_oam_n   clk_oam, clk_dsp            30 ns      the OAM link and its FIFO are reset. A message in
                                                    flight is cut, LINK_ABORTED is set and the tables
-                                                   do not swap.
+                                                   do not swap. A committed check word that the
+                                                   framer takes up to the first clk_oam edge of the
+                                                   reset is accepted, and both ends swap at S.
 rst_reg_n   clk_reg, clk_dsp            30 ns      the register port and its handshake are reset. A
                                                    pending read is dropped and the registers are kept.
 ==========  ==========================  =========  ======================================================

@@ -120,10 +120,14 @@ only when its first word is the header and its check word matches. A table
 entry can equal the header value, so messages are delimited by oam_last
 and their length alone.
 
-oam_valid falls at the first clk_oam edge after rst_oam_n or rst_dsp_n
-asserts and stays 0 during the reset. A message cut by either reset ends
-without oam_last, so the framer discards it. Words already accepted are not
-sent again.
+oam_valid falls as soon as rst_dsp_n asserts, without waiting for a clk_oam
+edge, so no word passes the port once that reset has asserted. It falls at
+the first clk_oam edge after rst_oam_n asserts, and a word transferred at
+that edge counts as transferred. oam_valid stays 0 during either reset. A
+message cut by a reset ends without oam_last, so the framer discards it. A
+committed check word that the framer takes up to that first clk_oam edge of
+an rst_oam_n reset is accepted, and the block swaps at S as the far end
+does (section 2.4). Words already accepted are not sent again.
 
 1.5 Register port
 -----------------
@@ -180,7 +184,7 @@ Address   Name                  Type  Reset        Fields
 0x0010    SAMPLE_OFFSET         RW    0            bits 9:0 sample offset, 0 to 543
 0x0014    SYMBOL_COUNT          RW    0            bits 15:0 gearbox symbol number (see 2.7)
 0x0018    SWAP_LEAD             RW    64           bits 15:0 lead L in symbols
-0x001C    SWAP_MARGIN           RW    16           bits 15:0 margin M in symbols
+0x001C    SWAP_MARGIN           RW    64           bits 15:0 margin M in symbols
 0x0020    LMS_CONTROL           RW    0x0000010C   bits 4:0 MU_SHIFT, bit 8 LMS_ENABLE
 0x0024    SNR_CONTROL           RW    0x00000104   bits 3:0 WINDOW_LOG2, bit 8 SNR_ENABLE
 0x0028    BIT_TARGET            RW    1792         bits 10:0 bit target, at most 1792
@@ -262,25 +266,32 @@ progress is unchanged. A start during a snapshot pass waits until the pass ends.
 
 The engine computes the new table into the shadow table, then sends the
 message. When it writes the header it chooses the swap symbol as
-S = C + L + M (modulo 2^16), where C is the gearbox symbol number at that time,
-L is SWAP_LEAD and M is SWAP_MARGIN. It offers the check word only when the
-link FIFO is empty, so that the check word waits behind no other word, and
-tests the deadline two cycles before the offer: the message is committed
-when (S - L - C) modulo 2^16, taken as a signed number, is at least 2. The
-framer's stall bound and the synchronizer delay bring the check word to the
-far transmitter within about 130 clk_dsp cycles, well inside the symbol
-that the test leaves before its count reaches S - L. A committed message
-carries the correct check word. Once that word has been accepted at the OAM
-port, SWAP_PENDING rises and the tables swap at the first tone of frame S.
-A message that fails the test carries an inverted check word, sets
-MESSAGE_LATE, increments LATE_COUNT, and is sent again with a new S. The
-resend's header, and with it S, is written as soon as the late check word
-has entered the link. After RETRY_LIMIT resends the message is abandoned:
-the engine ends, MESSAGE_ABANDONED is set, and the tables do not swap. An
-abandoned run ends when its last check word enters the link. Every late
-message counts, so an abandoned run counts RETRY_LIMIT + 1. GAP_LOG2,
-BIT_TARGET and ENERGY_BUDGET are taken at the start, SWAP_LEAD and
-SWAP_MARGIN at each header.
+S = C + L + M (modulo 2^16), where C is the gearbox symbol number at that
+time, L is SWAP_LEAD and M is SWAP_MARGIN. It offers the check word only
+when the link FIFO is empty, so that the check word waits behind no other
+word, and tests the deadline two cycles before the offer: the message is
+committed when (S - L - C) modulo 2^16, taken as a signed number, is at
+least 2, and (S - C) modulo 2^16 is at most 32,759, so that S lies less than
+2^15 ahead of every frame before it. The framer's stall bound and the
+synchronizer delay bring the check word to the far transmitter within about
+130 clk_dsp cycles, well inside the symbol that the test leaves before its
+count reaches S - L. A committed message carries the correct check word.
+Once that word has been accepted at the OAM port, SWAP_PENDING rises and the
+tables swap at the first tone of frame S. A message that fails the test
+carries an inverted check word, sets MESSAGE_LATE, increments LATE_COUNT,
+and is sent again with a new S. The resend's header, and with it S, is
+written as soon as the late check word has entered the link. After
+RETRY_LIMIT resends the message is abandoned: the engine ends,
+MESSAGE_ABANDONED is set, and the tables do not swap. An abandoned run ends
+when its last check word enters the link. Every late message counts, so an
+abandoned run counts RETRY_LIMIT + 1. GAP_LOG2, BIT_TARGET and ENERGY_BUDGET
+are taken at the start, SWAP_LEAD and SWAP_MARGIN at each header.
+
+M must cover the time that the message takes. At the framer's bound of 16
+clk_oam cycles a word, the 259 words take 26.5 us, 55 symbols, and the test
+needs 2 symbols more and one for the step of the count, so the reset value
+of 64 leaves 6 symbols to spare. At one word per clk_oam cycle the message
+takes 1.66 us, 4 symbols.
 
 The swap happens at the first tone of the first frame whose number F has
 (F - S) modulo 2^16 below 2^15. It makes the shadow table active, sets
@@ -363,7 +374,12 @@ rst_oam_n   resets the OAM link's clock domain and its FIFO. A message in
             flight is cut: LINK_ABORTED is set, ABORT_COUNT increments and
             the engine ends without a swap.
             A message is in flight from its header until SWAP_PENDING or
-            MESSAGE_ABANDONED.
+            MESSAGE_ABANDONED. A committed check word that the framer takes
+            up to the first clk_oam edge of the reset is accepted, and the
+            swap follows at S (section 1.4). A late message has been resent
+            or abandoned when its inverted check word enters the link, so a
+            reset while that word is at the port cuts the resend, and after
+            an abandonment it counts nothing.
 rst_reg_n   resets the register port and its handshake. A pending read is
             dropped. Register contents are kept, except DATA_HIGH, which a
             64-bit window read already passed to clk_dsp still loads

@@ -116,6 +116,7 @@ rst_gearbox     clk_dsp    rst_dsp_n or rst_afe_n
 rst_afe_link    clk_afe    rst_dsp_n or rst_afe_n
 rst_oam_link    clk_dsp    rst_dsp_n or rst_oam_n
 rst_oam_far     clk_oam    rst_dsp_n or rst_oam_n
+rst_oam_dsp     clk_oam    rst_dsp_n
 rst_reg_link    clk_dsp    rst_dsp_n or rst_reg_n
 rst_reg_far     clk_reg    rst_dsp_n or rst_reg_n
 ==============  =========  ===========================================

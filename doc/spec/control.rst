@@ -133,6 +133,7 @@ link_last          1     out  the word is a check word
 link_ready         1     in   the link takes a word in this cycle
 link_empty         1     in   every word written has been accepted at the port
 link_up            1     in   both sides of the link are out of reset
+link_last_taken    1     in   pulse, a last word was accepted at the port
 =================  ====  ===  ==================================================
 
 The OAM link has the ports below. The first group is in clk_dsp, the
@@ -142,6 +143,7 @@ second in clk_oam.
 Port          Bits  Dir  Function
 ============  ====  ===  =======================================================
 clk_dsp       1     in   DSP clock
+rst_dsp       1     in   domain reset in clk_dsp (rst_dsp_n)
 rst_oam_link  1     in   crossing reset in clk_dsp (rst_dsp_n or rst_oam_n)
 link_valid    1     in   word offered
 link_data     16    in   word
@@ -149,15 +151,19 @@ link_last     1     in   last word of a message
 link_ready    1     out  a word offered in this cycle is taken
 link_empty    1     out  every word taken has been accepted at the OAM port
 link_up       1     out  both sides are out of reset
+last_taken    1     out  pulse, a last word was accepted at the OAM port
 clk_oam       1     in   OAM clock
 rst_oam_far   1     in   crossing reset in clk_oam (rst_dsp_n or rst_oam_n)
+rst_oam_dsp   1     in   domain reset in clk_oam (rst_dsp_n)
 oam_data      16    out  see the interface specification, section 1.4
 oam_valid     1     out
 oam_last      1     out
 oam_ready     1     in
 ============  ====  ===  =======================================================
 
-Every output of the four units comes straight from a register.
+Every output of the four units comes straight from a register, except
+oam_valid, which rst_oam_dsp holds at 0 (section 8.11), and last_taken,
+the XOR of two registers.
 
 8.2 Register port
 -----------------
@@ -382,17 +388,22 @@ is the 16-bit sum of the 258 words.
 The engine offers the check word only when the link is empty, that is when
 every earlier word has been accepted at the OAM port. In the cycle before
 the offer it tests (S - SWAP_LEAD - C) mod 2^16 at least 2, taken as
-signed, with the C of the cycle before that, so the count that decides is
-the one two cycles before link_valid rises with link_last. Once offered,
+signed, and (S - C) mod 2^16 at most 32,759, with the C of the cycle
+before that, so the count that decides is the one two cycles before
+link_valid rises with link_last. The second bound keeps S less than 2^15
+ahead of every frame that leaves the FFT before S, since those trail C by
+fewer than 8 symbols, so the swap rule of section 7.9 cannot take S as
+passed. Once offered,
 the check word is accepted within the framer's 16 clk_oam cycles and the
 synchronizer delay, about 130 clk_dsp cycles, which is well inside the one
 whole symbol that the test leaves before the count reaches S - L. The test
 at an empty link is needed because 8 words ahead of the check word could
 take 922 clk_dsp cycles to drain, more than that one symbol.
 
-A committed message carries the sum. When the link is empty again, so that
-the far end holds the whole message, swap_arm pulses with S and
-SWAP_PENDING rises. swap_done ends the run.
+A committed message carries the sum. When link_last_taken reports the
+check word accepted at the port, so that the far end holds the whole
+message, swap_arm pulses with S and SWAP_PENDING rises. swap_done ends the
+run.
 
 A late message carries the inverted sum and pulses message_late. The
 engine then sends the message again with a new S while fewer than
@@ -421,6 +432,11 @@ a transfer, so words can pass at one per clk_oam cycle. An entry is read in
 clk_oam only when the synchronized write pointer shows it written, which
 qualifies the entry flops. The up flags work as at the register port.
 
+The read side also flips a toggle for every last word accepted at the
+port. Only rst_dsp_n clears the toggle and its synchronizer into clk_dsp,
+so a check word taken at the first clk_oam edge of a link reset, when the
+rest of the link clears, is still reported as last_taken.
+
 8.11 Resets
 -----------
 
@@ -428,8 +444,12 @@ Each unit uses the crossing resets of section 2.3 for its own side of a
 crossing and rst_dsp for everything else in clk_dsp. Registers are reset
 synchronously, so a reset takes effect at the first clock edge after its
 synchronizer output asserts, and outputs that must be 0 during a reset
-(reg_ack, oam_valid) fall at that edge. Registers that only hold data
-qualified by a valid, request or acknowledge have no reset. The outcomes of each reset during
+(reg_ack, oam_valid) fall at that edge. oam_valid falls as soon as
+rst_dsp_n asserts, since rst_oam_dsp gates it. Registers that only hold
+data qualified by a valid, request or acknowledge have no reset. No reset
+enters the load enable or data input of a register that it does not clear,
+because a reset asserts asynchronously and such a register would load some
+bits and not others. The outcomes of each reset during
 traffic are listed below.
 
 ==========  ==================================================================
@@ -440,14 +460,20 @@ rst_dsp_n   bank and engine return to reset values. An access whose reg_ack
             the initialization sweep. One whose reg_ack the hub sampled, even
             at the first edge of the reset, is done, and the reset acts on its
             result. A message is cut, with no LINK_ABORTED, since the bank
-            is reset too.
-rst_reg_n   the port returns to idle and reg_rdata to 0. A write that was
-            issued to the bank (access_req) is performed once. One that was
-            not is dropped, as is any read. Registers are kept.
+            is reset too. No OAM word passes the port after the assertion.
+rst_reg_n   the port returns to idle and reg_rdata to 0. An access that was
+            issued to the bank (access_req) is performed once, a 64-bit
+            window read then loading DATA_HIGH. One that was not is dropped.
+            Registers are kept.
 rst_oam_n   the link empties. A message between its header and the check
             word's acceptance at the port is cut: link_aborted pulses, the
-            engine ends without a swap. After SWAP_PENDING the reset has no
-            effect on the swap.
+            engine ends without a swap. A check word that the framer takes
+            up to the first clk_oam edge that takes the reset is accepted,
+            and the swap follows at S. After the link goes down with the
+            committed check word in it, the engine waits 24 clk_dsp cycles
+            for last_taken before it cuts the message. A resend whose late
+            check word is still at the port is cut like any message. After
+            SWAP_PENDING the reset has no effect on the swap.
 ==========  ==================================================================
 
 The minimum reset of 30 ns covers every synchronizer and handshake here:
