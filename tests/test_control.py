@@ -256,6 +256,44 @@ def test_oam_link_random_ready_and_resets(bench, seed):
     assert re.search(r"^MESSAGES 3 committed 3 late 0 cut 17", out, re.M)
 
 
+def test_reset_at_check_word_offer(bench):
+    out = run_bench(bench, "+test=check_offer", "+seed=13")
+    outcomes = re.findall(r"^CHECK_RESET offer (\w+) at \d+ ps taken (\d) swap (\d)", out, re.M)
+    assert outcomes == [("oam", "1", "1"), ("dsp", "0", "0")]
+    late = re.findall(r"^LATE_RESET abandoning (\d) late (\d) IRQ_STATUS (\w+)", out, re.M)
+    assert late == [("0", "1", "00000022"), ("1", "2", "0000000a")]
+
+
+def test_reset_after_check_word(bench):
+    out = run_bench(bench, "+test=check_taken", "+seed=14")
+    outcomes = re.findall(r"^CHECK_RESET taken oam at (\d+) ps taken (\d) swap (\d)", out, re.M)
+    # rst_oam_n from 0.1 ns to 3.1 ns after the edge that takes the check word
+    assert [int(at) - 4 * 6400 for at, _, _ in outcomes] == list(range(100, 3101, 200))
+    assert all(taken == "1" and swap == "1" for _, taken, swap in outcomes)
+
+
+def test_reset_sweep_ends_agree(bench):
+    out = run_bench(bench, "+test=check_sweep", "+seed=15")
+    outcomes = re.findall(r"^CHECK_RESET sweep oam at (\d+) ps taken (\d) swap (\d) pending (\d)", out, re.M)
+    assert [int(o[0]) for o in outcomes] == list(range(100, 100 + 400 * len(outcomes), 400))
+    assert all(taken == swap for _, taken, swap, _ in outcomes)
+    assert {taken for _, taken, _, _ in outcomes} == {"0", "1"}
+    assert outcomes[-1][3] == "1"
+
+
+def test_far_swap_symbol(bench):
+    out = run_bench(bench, "+test=far_swap", "+seed=16")
+    outcomes = re.findall(r"^FAR_SWAP lead (\d+) margin (\d+) S \w+ late (\d+) committed (\d+) swaps (\d+)$",
+                          out, re.M)
+    assert outcomes == [("64", "32751", "4", "0", "0"), ("32768", "9", "4", "0", "0")]
+
+
+@pytest.mark.parametrize("take", [15, 16])
+def test_margin_at_framer_bound(bench, take):
+    out = run_bench(bench, "+test=margin", f"+take={take}", "+seed=17")
+    assert re.search(rf"^MARGIN take {take} .* committed 1 late 0$", out, re.M)
+
+
 def test_swap_deadline(bench):
     out = run_bench(bench, "+test=deadline", "+seed=3")
     # Counts in the cycles before, at and after the tested one, and the outcome
@@ -291,7 +329,7 @@ def four_state_bench(tmp_path_factory):
     return build
 
 
-@pytest.mark.parametrize("run", ["regs", "resets"])
+@pytest.mark.parametrize("run", ["regs", "resets", "check_offer"])
 def test_four_state(four_state_bench, run):
     # Every flop and memory bit starts unknown under Icarus
     result = subprocess.run(["vvp", "-n", str(four_state_bench), f"+test={run}", "+seed=21",

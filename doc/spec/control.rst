@@ -518,7 +518,20 @@ oam          framer ready at 55% with stalls below 16 cycles, a rst_oam_n pulse
              of 30 ns in each of 16 clk_dsp cycles after a transfer, a rst_dsp_n
              pulse mid-message: prefix of each cut message correct, header
              first after a reset, LINK_ABORTED and ABORT_COUNT, no swap, word
-             held while waiting
+             held while waiting, oam_valid 0 from rst_dsp_n's assertion on
+check_offer  the committed check word held at the port, rst_oam_n falling 1.9 ns
+             before the edge that takes it: swap at S, no LINK_ABORTED; the
+             same with rst_dsp_n: no word passes; a reset with a late check
+             word at the port: resend cut, nothing counted after abandonment
+check_taken  rst_oam_n 0.1 to 3.1 ns after the edge that takes the check word,
+             in steps of 0.2 ns: swap at S and no LINK_ABORTED each time
+check_sweep  rst_oam_n every 0.4 ns from the offer of the check word until
+             SWAP_PENDING: the block swaps exactly when the framer took the
+             word, and decides within 25 cycles of link_up falling
+far_swap     SWAP_LEAD 64 with SWAP_MARGIN 32,751, and 0x8000 with 9: four
+             late messages, abandonment, no swap
+margin       reset values, the framer taking each word in the 15th or 16th
+             clk_oam cycle: committed, swap at S
 deadline     S across the 16-bit wrap, the count moved from S - L - 2 to S - L - 1
              in each of 12 cycles around the test, committed with the change one
              cycle after the tested cycle and late with it in the tested cycle,
@@ -533,10 +546,28 @@ resets       each reset alone and together with an access in the first cycle
 ===========  ===================================================================
 
 The resets, oam and regs runs are also made from random initial values of
-every flop and memory bit, clock-gate latches included. The regs and resets
-runs are also made under Icarus, where every flop and memory bit starts
-unknown, and an unknown control output of any of the four units after its
-reset fails the run.
+every flop and memory bit, clock-gate latches included. The regs, resets
+and check_offer runs are also made under Icarus, where every flop and
+memory bit starts unknown, and an unknown control output of any of the four
+units after its reset fails the run. The symbol count runs at one symbol
+every 544 clk_dsp cycles in the check_offer, check_taken, check_sweep,
+far_swap and margin runs. The exact bound of the deadline test's second
+limit (32,759 commits, 32,760 is late) is not placed by any run.
+
+``tests/test_reset_race.py`` runs the top level under Icarus
+(``tb/unit/reset_race_tb.sv``) with the sampled value of rst_reg_link, then
+of rst_gearbox, unknown at the edge where a read's access starts after a
+write to SAMPLE_OFFSET, and where a new symbol starts. Every load enable of
+a register that the reset does not clear must stay known, and SAMPLE_OFFSET
+and SYMBOL_COUNT must read as before or as the next symbol.
+``scripts/reset_paths.py`` (``make reset-paths``, run by
+``tests/test_reset_paths.py``) reads the RTL with Yosys and follows every
+crossing reset to the flops, clock gates and macros that it reaches, and
+fails on any register reached that the reset does not clear. rst_dsp
+reaches 73 registers that it does not clear, behind 11 clock gates (the FFT
+stages, the engine and the snapshot path). They are listed and not failed,
+because every clk_dsp register restarts on rst_dsp and the four-state reset
+check shows that no output depends on their contents after it.
 
 The checks were seen to fail on wrong inputs: the engine run against a
 model with one exp2 table entry changed, the deadline run with the test

@@ -35,12 +35,14 @@ module ctrl_tb;
   logic rst_reg_far;
   logic rst_oam_link;
   logic rst_oam_far;
+  logic rst_oam_dsp;
 
   reset_sync u_reset_dsp      (.clk(clk_dsp), .rst_in_n(rst_dsp_n),             .rst_out(rst_dsp));
   reset_sync u_reset_reg_link (.clk(clk_dsp), .rst_in_n(rst_dsp_n & rst_reg_n), .rst_out(rst_reg_link));
   reset_sync u_reset_reg_far  (.clk(clk_reg), .rst_in_n(rst_dsp_n & rst_reg_n), .rst_out(rst_reg_far));
   reset_sync u_reset_oam_link (.clk(clk_dsp), .rst_in_n(rst_dsp_n & rst_oam_n), .rst_out(rst_oam_link));
   reset_sync u_reset_oam_far  (.clk(clk_oam), .rst_in_n(rst_dsp_n & rst_oam_n), .rst_out(rst_oam_far));
+  reset_sync u_reset_oam_dsp  (.clk(clk_oam), .rst_in_n(rst_dsp_n),             .rst_out(rst_oam_dsp));
 
   // ==========================================================================
   // Units under test
@@ -126,6 +128,7 @@ module ctrl_tb;
   logic        link_ready;
   logic        link_empty;
   logic        link_up;
+  logic        link_last_taken;
 
   logic [15:0] oam_data;
   logic        oam_valid;
@@ -258,11 +261,13 @@ module ctrl_tb;
     .link_last         (link_last),
     .link_ready        (link_ready),
     .link_empty        (link_empty),
-    .link_up           (link_up)
+    .link_up           (link_up),
+    .link_last_taken   (link_last_taken)
   );
 
   oam_link u_link (
     .clk_dsp      (clk_dsp),
+    .rst_dsp      (rst_dsp),
     .rst_oam_link (rst_oam_link),
     .link_valid   (link_valid),
     .link_data    (link_data),
@@ -270,8 +275,10 @@ module ctrl_tb;
     .link_ready   (link_ready),
     .link_empty   (link_empty),
     .link_up      (link_up),
+    .last_taken   (link_last_taken),
     .clk_oam      (clk_oam),
     .rst_oam_far  (rst_oam_far),
+    .rst_oam_dsp  (rst_oam_dsp),
     .oam_data     (oam_data),
     .oam_valid    (oam_valid),
     .oam_last     (oam_last),
@@ -509,6 +516,37 @@ module ctrl_tb;
     count_history[0] <= symbol_count;
   end
 
+  // Swaps with their counts, and the cycle at which the link last went down
+  int          arms = 0;
+  int          swaps = 0;
+  logic [15:0] swap_count = '0;
+  logic        link_up_before = 1'b0;
+  int          link_down_cycle = 0;
+  logic        pending_before = 1'b0;
+  int          pending_cycle = 0;
+  int          abort_cycle = 0;
+
+  always @(posedge clk_dsp) begin
+    if (swap_arm) begin
+      arms <= arms + 1;
+    end
+    if (swap_done) begin
+      swaps      <= swaps + 1;
+      swap_count <= symbol_count;
+    end
+    link_up_before <= link_up;
+    if (link_up_before && !link_up) begin
+      link_down_cycle <= dsp_cycle;
+    end
+    pending_before <= swap_pending;
+    if (swap_pending && !pending_before) begin
+      pending_cycle <= dsp_cycle;
+    end
+    if (link_aborted) begin
+      abort_cycle <= dsp_cycle;
+    end
+  end
+
   // Symbol counts around the cycle that offers a check word to the link
   logic        offer_seen = 1'b0;
   logic [15:0] offer_count_before = '0;
@@ -529,9 +567,12 @@ module ctrl_tb;
   // ==========================================================================
   int          ready_percent = 100;
   int          stall = 0;
+  int          take_cycle = 0;
+  int          offer_age = 0;
   logic        ready_raw = 1'b0;
   logic        ready_hold = 1'b0;
   logic        hold_swap_word = 1'b0;
+  logic        hold_check_word = 1'b0;
   logic        expect_header = 1'b0;
   logic [15:0] received [259];
   int          received_count = 0;
@@ -543,10 +584,18 @@ module ctrl_tb;
   logic [15:0] last_check = '0;
   logic [15:0] last_swap = '0;
 
-  // Ready within 16 cycles, unless the test holds the swap word
+  // Ready within 16 cycles, unless the test holds a word or takes each word
+  // in the clk_oam cycle take_cycle after its offer
   always @(posedge clk_oam) begin
+    if (oam_valid && !oam_ready) begin
+      offer_age <= offer_age + 1;
+    end else begin
+      offer_age <= 0;
+    end
     if (ready_hold) begin
       ready_raw <= 1'b0;
+    end else if (take_cycle > 0) begin
+      ready_raw <= (oam_valid && !oam_ready) ? offer_age + 2 == take_cycle : take_cycle == 1;
     end else if (stall >= 15 || int'($urandom_range(1, 100)) <= ready_percent) begin
       ready_raw <= 1'b1;
       stall     <= 0;
@@ -556,23 +605,26 @@ module ctrl_tb;
     end
   end
 
-  assign oam_ready = ready_raw && !(hold_swap_word && received_count == 257);
+  assign oam_ready = ready_raw && !(hold_swap_word && received_count == 257)
+                   && !(hold_check_word && oam_last);
+
+  // The framer leaves its own power-up reset with the block
+  logic framer_on = 1'b0;
 
   always @(posedge clk_oam) begin
-    // A reset of the crossing cuts the message in progress
-    if (rst_oam_far) begin
-      expect_header <= 1'b1;
-      if (received_count != 0) begin
-        messages_cut   <= messages_cut + 1;
-        received_count <= 0;
-      end
-    end else if (oam_valid && oam_ready) begin
+    if (rst_dsp_n && rst_oam_n) begin
+      framer_on <= 1'b1;
+    end
+  end
+
+  // A word passes at every edge with oam_valid and oam_ready, the first edge
+  // of a reset included. The reset then discards a message without oam_last.
+  always @(posedge clk_oam) begin
+    if (framer_on && oam_valid && oam_ready) begin
       expect_header <= 1'b0;
       if (expect_header && oam_data != 16'h4C54) begin
         fail($sformatf("first word after a reset is %h", oam_data));
       end
-    end
-    if (oam_valid && oam_ready && !rst_oam_far) begin
       words_total <= words_total + 1;
       if (received_count == 0 && oam_data != 16'h4C54) begin
         fail($sformatf("message starts with %h", oam_data));
@@ -604,6 +656,59 @@ module ctrl_tb;
         end
         received_count <= 0;
       end
+    end
+    if (rst_oam_far) begin
+      expect_header <= 1'b1;
+      if ((framer_on && oam_valid && oam_ready) ? !oam_last : received_count != 0) begin
+        messages_cut   <= messages_cut + 1;
+        received_count <= 0;
+      end
+    end
+  end
+
+  // Words with oam_last taken at the port, and the cycle of each transfer
+  int          last_words = 0;
+  realtime     last_word_time = 0.0;
+  logic [15:0] last_word = '0;
+  realtime     header_time = 0.0;
+
+  always @(posedge clk_oam) begin
+    if (framer_on && oam_valid && oam_ready) begin
+      if (received_count == 0) begin
+        header_time <= $realtime;
+      end
+      if (take_cycle > 0 && offer_age + 1 != take_cycle) begin
+        fail($sformatf("word taken in clk_oam cycle %0d after its offer", offer_age + 1));
+      end
+      if (oam_last) begin
+        last_words     <= last_words + 1;
+        last_word_time <= $realtime;
+        last_word      <= oam_data;
+      end
+    end
+  end
+
+  // No word is offered from the assertion of rst_dsp_n to the next start
+  logic words_barred = 1'b0;
+
+  always @(negedge rst_dsp_n) begin
+    words_barred = 1'b1;
+    #1;
+    if (oam_valid === 1'b1) begin
+      fail("oam_valid still 1 after rst_dsp_n asserted");
+    end
+  end
+
+  always @(posedge clk_dsp) begin
+    if (engine_start) begin
+      words_barred <= 1'b0;
+    end
+  end
+
+  always @(posedge clk_oam) begin
+    if (words_barred && oam_valid === 1'b1) begin
+      fail($sformatf("oam_valid at a clk_oam edge after rst_dsp_n asserted (word %h, ready %0d)",
+                     oam_data, oam_ready));
     end
   end
 
@@ -789,6 +894,16 @@ module ctrl_tb;
       test_oam();
     end else if (test_name == "deadline") begin
       test_deadline();
+    end else if (test_name == "check_offer") begin
+      test_check_offer();
+    end else if (test_name == "check_taken") begin
+      test_check_taken();
+    end else if (test_name == "check_sweep") begin
+      test_check_sweep();
+    end else if (test_name == "far_swap") begin
+      test_far_swap();
+    end else if (test_name == "margin") begin
+      test_margin();
     end else if (test_name == "regs") begin
       test_regs();
     end else if (test_name == "resets") begin
@@ -886,16 +1001,27 @@ module ctrl_tb;
   task automatic cut_message(input logic dsp_side, input int word, input int offset);
     int start_words;
     int cut_words;
+    int last_before;
+    int complete_before;
+    int cut_before;
     logic table_before;
     logic [31:0] counts_before;
     logic [31:0] counts_after;
     reg_rd(16'h0044, counts_before);
     table_before = active_table;
     start_words = words_total;
+    last_before = last_words;
     reg_wr(16'h0040, 32'd1);
     wait (words_total >= start_words + word);
     dsp_cycles(offset);
     cut_words = received_count;
+
+    // The check word has not reached the port, so the reset cuts the message
+    if (last_words != last_before || cut_words == 0) begin
+      fail($sformatf("reset after word %0d is not inside the message", cut_words));
+    end
+    complete_before = messages_complete;
+    cut_before = messages_cut;
     for (int i = 0; i < cut_words; i++) begin
       if (received[i] !== expected_word(i)) begin
         fail($sformatf("word %0d start_words the cut is %h, expected %h", i, received[i], expected_word(i)));
@@ -930,6 +1056,9 @@ module ctrl_tb;
       end
       reg_wr(16'h0008, 32'h20);
     end
+    if (messages_cut != cut_before + 1 || messages_complete != complete_before) begin
+      fail($sformatf("framer kept a message cut after word %0d", cut_words));
+    end
   endtask
 
   task automatic test_oam();
@@ -946,7 +1075,8 @@ module ctrl_tb;
     // Whole message
     run_engine(1'b1);
 
-    // A reset of the OAM side in each of 16 clk_dsp cycles after a transfer
+    // A reset of the OAM side in each of 16 clk_dsp cycles after a transfer.
+    // Each one falls before the check word's offer, so each cuts the message.
     for (int offset = 0; offset < 16; offset++) begin
       cut_message(1'b0, 20 + 13 * offset, offset);
     end
@@ -1107,6 +1237,350 @@ module ctrl_tb;
   endtask
 
   // ==========================================================================
+  // Test: resets around the committed check word
+  // ==========================================================================
+  logic    reset_taken;
+  logic    reset_pending;
+  realtime taken_after_offer;
+
+  // One committed message whose check word waits hold_edges clk_oam cycles
+  // at the port, and a reset of 30 ns that asserts reset_ps after the offer.
+  // The block must swap at S exactly when the framer took the check word.
+  task automatic check_word_reset(input logic dsp_side, input int hold_edges, input int reset_ps,
+                                  input string label);
+    logic [31:0] counts_before;
+    logic [31:0] counts;
+    logic [31:0] irq;
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [15:0] sum;
+    logic [15:0] check;
+    logic        table_before;
+    logic        pending_seen;
+    logic        swapped;
+    int          last_before;
+    int          complete_before;
+    int          cut_before;
+    int          swaps_before;
+    int          decision;
+    realtime     offer_time;
+    decision = 0;
+
+    reg_wr(16'h0008, 32'h3F);
+    reg_rd(16'h0044, counts_before);
+    reg_rd(16'h0004, status);
+    table_before    = status[4];
+    last_before     = last_words;
+    complete_before = messages_complete;
+    cut_before      = messages_cut;
+    swaps_before    = swaps;
+    pending_seen    = 1'b0;
+
+    hold_check_word = 1'b1;
+    reg_wr(16'h0040, 32'd1);
+    wait (oam_valid && oam_last);
+    offer_time = $realtime;
+    sum = '0;
+    for (int i = 0; i < 258; i++) begin
+      sum = sum + received[i];
+    end
+    check = oam_data;
+    if (received_count != 258 || check != sum) begin
+      fail($sformatf("check word at the port is %h after %0d words, committed word %h",
+                     check, received_count, sum));
+    end
+
+    // Framer ready again after hold_edges cycles, reset at reset_ps
+    fork
+      begin
+        repeat (hold_edges) @(posedge clk_oam);
+        #100;
+        hold_check_word = 1'b0;
+      end
+      begin
+        #(reset_ps);
+        reset_pending = swap_pending;
+        if (dsp_side) begin
+          rst_dsp_n = 1'b0;
+          #30000;
+          rst_dsp_n = 1'b1;
+        end else begin
+          rst_oam_n = 1'b0;
+          #30000;
+          rst_oam_n = 1'b1;
+        end
+      end
+    join
+    hold_check_word = 1'b0;
+
+    reset_taken = last_words != last_before;
+    taken_after_offer = last_word_time - offer_time;
+    if (reset_taken && last_word != check) begin
+      fail($sformatf("framer took %h with oam_last, check word %h", last_word, check));
+    end
+
+    // SWAP_PENDING while the swap waits for S
+    if (dsp_side) begin
+      wait (init_done);
+      dsp_cycles(4);
+    end else begin
+      wait (swap_pending || !engine_busy);
+      if (swap_pending) begin
+        reg_rd(16'h0004, status);
+        pending_seen = status[3] && swaps == swaps_before;
+      end
+      dsp_cycles(2);
+
+      // 24 cycles of waiting for the report and the register of the flag
+      decision = (reset_taken ? pending_cycle : abort_cycle) - link_down_cycle;
+      if (decision > 25) begin
+        fail($sformatf("engine decided %0d clk_dsp cycles after the link went down", decision));
+      end
+    end
+    wait_idle(200000);
+    dsp_cycles(40);
+    swapped = swaps != swaps_before;
+    reg_rd(16'h0008, irq);
+    reg_rd(16'h0044, counts);
+    reg_rd(16'h0004, status);
+    reg_rd(16'h0048, data);
+    $display("CHECK_RESET %s %s at %0d ps taken %0d swap %0d pending %0d decided %0d", label,
+             dsp_side ? "dsp" : "oam", reset_ps, reset_taken, swapped, reset_pending, decision);
+
+    if (dsp_side) begin
+      if (reset_taken || messages_complete != complete_before || messages_cut != cut_before + 1) begin
+        fail($sformatf("a word passed the port after rst_dsp_n asserted at %0d ps", reset_ps));
+      end
+      if (swapped || status[4] !== 1'b0 || irq !== 32'd0 || counts !== 32'd0) begin
+        fail($sformatf("after rst_dsp_n: swaps %0d, STATUS %h, IRQ_STATUS %h, EVENT_COUNTS %h",
+                       swaps - swaps_before, status, irq, counts));
+      end
+    end else if (reset_taken) begin
+      if (!pending_seen) begin
+        fail($sformatf("no SWAP_PENDING after the framer took the check word (reset at %0d ps)", reset_ps));
+      end
+      if (swaps != swaps_before + 1 || swap_count !== last_swap || data[15:0] !== last_swap) begin
+        fail($sformatf("swap at count %h, S %h at the framer, SWAP_SYMBOL %h, swaps %0d (reset at %0d ps)",
+                       swap_count, last_swap, data[15:0], swaps - swaps_before, reset_ps));
+      end
+      if (status[4] == table_before || irq[5] || !irq[0] || counts[31:24] !== counts_before[31:24]) begin
+        fail($sformatf("taken check word (reset at %0d ps): STATUS %h, IRQ_STATUS %h, ABORT_COUNT %0d to %0d",
+                       reset_ps, status, irq, counts_before[31:24], counts[31:24]));
+      end
+    end else begin
+      if (swapped || status[4] != table_before || !irq[5] || irq[0]
+          || counts[31:24] !== counts_before[31:24] + 8'd1) begin
+        fail($sformatf("cut check word (reset at %0d ps): swaps %0d, STATUS %h, IRQ_STATUS %h, ABORT_COUNT %0d to %0d",
+                       reset_ps, swaps - swaps_before, status, irq, counts_before[31:24], counts[31:24]));
+      end
+      if (messages_cut != cut_before + 1 || messages_complete != complete_before) begin
+        fail("framer kept a message without its check word");
+      end
+    end
+  endtask
+
+  task automatic check_settings();
+    reg_wr(16'h0018, 32'd2);
+    reg_wr(16'h001C, 32'd12);
+  endtask
+
+  // A late check word waits at the port and rst_oam_n asserts 1.9 ns before
+  // the edge that takes it. The resend has started and is cut, while an
+  // abandoned run has nothing left to cut.
+  task automatic late_word_reset(input logic abandoning);
+    logic [31:0] counts_before;
+    logic [31:0] counts;
+    logic [31:0] irq;
+    int          late_before;
+    int          swaps_before;
+    reg_wr(16'h001C, 32'd0);
+    reg_wr(16'h004C, 32'd1);
+    reg_wr(16'h0008, 32'h3F);
+    reg_rd(16'h0044, counts_before);
+    late_before = messages_late;
+    swaps_before = swaps;
+    hold_check_word = 1'b1;
+    reg_wr(16'h0040, 32'd1);
+    wait (oam_valid && oam_last);
+    if (abandoning) begin
+      hold_check_word = 1'b0;
+      wait (messages_late == late_before + 1);
+      hold_check_word = 1'b1;
+      wait (oam_valid && oam_last);
+    end
+    repeat (5) @(posedge clk_oam);
+    #100;
+    hold_check_word = 1'b0;
+    #(6400 - 100 - 1900);
+    rst_oam_n = 1'b0;
+    #30000;
+    rst_oam_n = 1'b1;
+    wait_idle(200000);
+    dsp_cycles(40);
+    reg_rd(16'h0044, counts);
+    reg_rd(16'h0008, irq);
+    $display("LATE_RESET abandoning %0d late %0d IRQ_STATUS %h EVENT_COUNTS %h", abandoning,
+             messages_late - late_before, irq, counts);
+    if (messages_late != late_before + 1 + abandoning || swaps != swaps_before || received_count != 0) begin
+      fail($sformatf("late word at a reset: %0d late at the framer, %0d swaps, %0d words held",
+                     messages_late - late_before, swaps - swaps_before, received_count));
+    end
+    if (abandoning && (irq[5:0] !== 6'h0A || counts[31:24] !== counts_before[31:24])) begin
+      fail($sformatf("abandoned run counted at a reset: IRQ_STATUS %h, ABORT_COUNT %0d to %0d", irq,
+                     counts_before[31:24], counts[31:24]));
+    end
+    if (!abandoning && (irq[5:0] !== 6'h22 || counts[31:24] !== counts_before[31:24] + 8'd1)) begin
+      fail($sformatf("resend not cut at a reset: IRQ_STATUS %h, ABORT_COUNT %0d to %0d", irq,
+                     counts_before[31:24], counts[31:24]));
+    end
+  endtask
+
+  // rst_oam_n and rst_dsp_n 1.9 ns before the edge at which the framer is ready
+  task automatic test_check_offer();
+    symbol_period = 544;
+    ready_percent = 100;
+    power_up();
+    check_settings();
+    check_word_reset(1'b0, 5, 6 * 6400 - 1900, "offer");
+    if (!reset_taken || taken_after_offer != 6 * 6400.0) begin
+      fail($sformatf("check word not taken at the edge after rst_oam_n (taken %0d, %0.0f ps after the offer)",
+                     reset_taken, taken_after_offer));
+    end
+    check_word_reset(1'b1, 5, 6 * 6400 - 1900, "offer");
+    check_settings();
+    run_engine(1'b1);
+
+    // Late check words
+    late_word_reset(1'b0);
+    late_word_reset(1'b1);
+  endtask
+
+  // rst_oam_n d after the edge that takes the check word
+  task automatic test_check_taken();
+    symbol_period = 544;
+    ready_percent = 100;
+    power_up();
+    check_settings();
+    for (int d = 100; d <= 3100; d += 200) begin
+      check_word_reset(1'b0, 3, 4 * 6400 + d, "taken");
+      if (!reset_taken || taken_after_offer != 4 * 6400.0) begin
+        fail($sformatf("check word not taken before the reset at d = %0d ps", d));
+      end
+    end
+  endtask
+
+  // rst_oam_n at every 0.4 ns from the offer of the check word to SWAP_PENDING
+  task automatic test_check_sweep();
+    int seen_taken;
+    int seen_cut;
+    symbol_period = 544;
+    ready_percent = 100;
+    power_up();
+    check_settings();
+    seen_taken = 0;
+    seen_cut = 0;
+    for (int at = 100; at < 100000; at += 400) begin
+      check_word_reset(1'b0, 2, at, "sweep");
+      seen_taken += reset_taken;
+      seen_cut += !reset_taken;
+      if (reset_pending) break;
+    end
+    if (seen_taken == 0 || seen_cut == 0 || !reset_pending) begin
+      fail($sformatf("sweep saw %0d taken and %0d cut check words", seen_taken, seen_cut));
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: swap symbols far ahead of the count
+  // ==========================================================================
+  task automatic far_swap(input logic [15:0] lead, input logic [15:0] margin);
+    logic [31:0] counts_before;
+    logic [31:0] counts;
+    logic [31:0] status_before;
+    logic [31:0] status;
+    logic [31:0] irq;
+    int          late_before;
+    int          committed_before;
+    int          arms_before;
+    int          swaps_before;
+    reg_wr(16'h0018, {16'd0, lead});
+    reg_wr(16'h001C, {16'd0, margin});
+    reg_wr(16'h0008, 32'h3F);
+    reg_rd(16'h0044, counts_before);
+    reg_rd(16'h0004, status_before);
+    late_before      = messages_late;
+    committed_before = messages_committed;
+    arms_before      = arms;
+    swaps_before     = swaps;
+    reg_wr(16'h0040, 32'd1);
+    wait_idle(2000000);
+    dsp_cycles(2 * 544);
+    reg_rd(16'h0044, counts);
+    reg_rd(16'h0004, status);
+    reg_rd(16'h0008, irq);
+    $display("FAR_SWAP lead %0d margin %0d S %h late %0d committed %0d swaps %0d", lead, margin,
+             last_swap, messages_late - late_before, messages_committed - committed_before,
+             swaps - swaps_before);
+    if (messages_committed != committed_before || messages_late != late_before + 4
+        || counts[7:0] !== counts_before[7:0] + 8'd4) begin
+      fail($sformatf("lead %0d margin %0d: %0d committed, %0d late, LATE_COUNT %0d to %0d", lead, margin,
+                     messages_committed - committed_before, messages_late - late_before,
+                     counts_before[7:0], counts[7:0]));
+    end
+    if (arms != arms_before || swaps != swaps_before || status[4] !== status_before[4]) begin
+      fail($sformatf("lead %0d margin %0d: swap with S %h, STATUS %h", lead, margin, last_swap, status));
+    end
+    if (irq[5:0] !== 6'h0A) begin
+      fail($sformatf("lead %0d margin %0d: IRQ_STATUS %h, expected MESSAGE_LATE and MESSAGE_ABANDONED",
+                     lead, margin, irq));
+    end
+  endtask
+
+  task automatic test_far_swap();
+    symbol_period = 544;
+    ready_percent = 100;
+    power_up();
+    far_swap(16'd64, 16'd32751);
+    far_swap(16'h8000, 16'd9);
+  endtask
+
+  // ==========================================================================
+  // Test: reset values against a framer at its bound
+  // ==========================================================================
+  task automatic test_margin();
+    logic [31:0] data;
+    realtime     message_time;
+    symbol_period = 544;
+    if (!$value$plusargs("take=%d", take_cycle)) take_cycle = 15;
+    power_up();
+    reg_expect(16'h0018, 32'h0000_0040, "SWAP_LEAD");
+    reg_expect(16'h001C, 32'h0000_0040, "SWAP_MARGIN");
+    reg_expect(16'h004C, 32'h0000_0003, "RETRY_LIMIT");
+    reg_wr(16'h0040, 32'd1);
+    wait (messages_complete > 0);
+    message_time = last_word_time - header_time;
+    $display("MARGIN take %0d message %0.1f ns %0.1f symbols committed %0d late %0d", take_cycle,
+             message_time / 1000.0, message_time / (544.0 * dsp_period), messages_committed, messages_late);
+    if (messages_committed != 1 || messages_late != 0) begin
+      fail("message at the framer's bound not committed");
+    end
+    wait_idle(2000000);
+    dsp_cycles(40);
+    if (swaps != 1 || swap_count !== last_swap) begin
+      fail($sformatf("%0d swaps, at count %h, S %h", swaps, swap_count, last_swap));
+    end
+    reg_expect(16'h0008, 32'h0000_0001, "IRQ_STATUS after the swap");
+    reg_expect(16'h0044, 32'h0000_0000, "EVENT_COUNTS after the swap");
+    reg_rd(16'h0004, data);
+    if (data[4] !== 1'b1) begin
+      fail($sformatf("STATUS after the swap is %h", data));
+    end
+    if (messages_complete != 1) begin
+      fail($sformatf("%0d messages for one start", messages_complete));
+    end
+  endtask
+
+  // ==========================================================================
   // Test: registers, windows, events and interrupt
   // ==========================================================================
   task automatic test_regs();
@@ -1119,7 +1593,7 @@ module ctrl_tb;
     rw_address[ 0] = 16'h000C;  rw_reset[ 0] = 32'h0000_0000;  rw_mask[ 0] = 32'h0000_003F;
     rw_address[ 1] = 16'h0010;  rw_reset[ 1] = 32'h0000_0000;  rw_mask[ 1] = 32'h0000_03FF;
     rw_address[ 2] = 16'h0018;  rw_reset[ 2] = 32'h0000_0040;  rw_mask[ 2] = 32'h0000_FFFF;
-    rw_address[ 3] = 16'h001C;  rw_reset[ 3] = 32'h0000_0010;  rw_mask[ 3] = 32'h0000_FFFF;
+    rw_address[ 3] = 16'h001C;  rw_reset[ 3] = 32'h0000_0040;  rw_mask[ 3] = 32'h0000_FFFF;
     rw_address[ 4] = 16'h0020;  rw_reset[ 4] = 32'h0000_010C;  rw_mask[ 4] = 32'h0000_011F;
     rw_address[ 5] = 16'h0024;  rw_reset[ 5] = 32'h0000_0104;  rw_mask[ 5] = 32'h0000_010F;
     rw_address[ 6] = 16'h0028;  rw_reset[ 6] = 32'h0000_0700;  rw_mask[ 6] = 32'h0000_07FF;
