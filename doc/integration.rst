@@ -188,9 +188,27 @@ The block times the gearbox crossing from clk_afe to clk_dsp as a
 synchronous path, with both clocks starting at 0 on their pins. The chip
 tree must therefore deliver clk_afe and clk_dsp to the two pins with their
 rising edges aligned. Any skew between the two pins comes straight out of
-the setup or hold slack of that crossing inside the block. The skew that
-the crossing tolerates has not been measured, so the two pins must be
-balanced as one group.
+the setup or hold slack of that crossing inside the block. Every path of
+the crossing runs from clk_afe to clk_dsp, so clk_afe may arrive at its
+pin earlier than clk_dsp by no more than the crossing's hold slack at FF,
+and later by no more than its setup slack at SS. Both are given in the
+following table for each final database, with extracted parasitics
+(``make crossing-margin``, ``make crossing-margin ANALYSIS_FLOW=build/eco``
+and ``make grade-crossing-margin``, run 044).
+
+====================  ======================  ======================
+Layout                clk_afe early, at most  clk_afe late, at most
+                      (hold slack at FF)      (setup slack at SS)
+====================  ======================  ======================
+Base, 1.125 GHz       8.6 ps                  501.9 ps
+ECO of 1.1            8.8 ps                  501.7 ps
+Grade, 1,200 MHz      7.2 ps                  422.2 ps
+====================  ======================  ======================
+
+The worst hold path in each is the clk_afe word toggle into its first
+clk_dsp register (u_gearbox.toggle_sync_q). The two pins must therefore be
+balanced as one group, with clk_afe no more than 7.2 ps ahead of clk_dsp
+at FF in the grade and 8.6 ps in the 1.125 GHz block.
 
 clk_oam and clk_reg are asynchronous to clk_dsp, and every path between
 them inside the block is bounded without regard to clock latency. Their

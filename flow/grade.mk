@@ -27,7 +27,7 @@ GRADE_ECO_ROUNDS := 2
 ifneq ($(FLOW),$(GRADE))
 
 .PHONY: grade-design grade-place grade-cts grade-groute grade-route grade-final grade-backend \
-        grade-update-views grade-signoff grade-judge grade-signoff-scripts grade-view-checks grade-worst-paths
+        grade-update-views grade-signoff grade-judge grade-signoff-scripts grade-view-checks grade-worst-paths grade-crossing-margin
 
 GRADE_MAKE := FLOW_BUILD=$(GRADE) FLOW_GRADE_SETTINGS=$(GRADE_SETTINGS) $(MAKE) --no-print-directory \
               FLOW=$(GRADE) DESIGN_JSON=$(GRADE_DESIGN) $(GRADE_PERIODS) \
@@ -109,5 +109,12 @@ grade-worst-paths:
 	  ANALYSIS_ODB=$(GRADE)/11_final.odb ANALYSIS_SLOW_SPEF=$(GRADE)/views/dmtrx_slow.spef \
 	  ANALYSIS_FAST_SPEF=$(GRADE)/views/dmtrx_fast.spef ANALYSIS_LOGS=$(GRADE)/logs \
 	  ANALYSIS_OUT=$(GRADE)/analysis worst-paths slack-histogram
+
+# Gearbox crossing slack of the grade's final database at SS and FF
+grade-crossing-margin:
+	@FLOW_BUILD=$(GRADE) $(MAKE) --no-print-directory $(GRADE_PERIODS) ANALYSIS_FLOW=$(GRADE) \
+	  ANALYSIS_ODB=$(GRADE)/11_final.odb ANALYSIS_SLOW_SPEF=$(GRADE)/views/dmtrx_slow.spef \
+	  ANALYSIS_FAST_SPEF=$(GRADE)/views/dmtrx_fast.spef ANALYSIS_LOGS=$(GRADE)/logs \
+	  ANALYSIS_OUT=$(GRADE)/analysis crossing-margin
 
 endif

@@ -29,7 +29,7 @@ define analysis_session
 	@cat $(ANALYSIS_OUT)/$(1).txt
 endef
 
-.PHONY: worst-paths worst-paths-setup slack-histogram hold-buffers stage-slack stage-hold
+.PHONY: worst-paths worst-paths-setup slack-histogram hold-buffers stage-slack stage-hold crossing-margin
 
 # setup at SS in func mode, hold at FF in func and shift mode
 worst-paths: worst-paths-setup
@@ -54,6 +54,11 @@ slack-histogram:
 
 hold-buffers:
 	$(call analysis_session,hold_buffers,$(ANALYSIS_OPENROAD) scripts/hold_buffers.tcl)
+
+# gearbox crossing slack at SS and FF, for the pin skew it tolerates
+crossing-margin:
+	$(call analysis_session,crossing_margin_slow,ANALYSIS_CORNER=slow $(ANALYSIS_OPENROAD) scripts/crossing_margin.tcl)
+	$(call analysis_session,crossing_margin_fast,ANALYSIS_CORNER=fast $(ANALYSIS_OPENROAD) scripts/crossing_margin.tcl)
 
 # Stage-by-stage comparison of this build with another one, e.g.
 # make compare-builds OTHER=../other-clone/build
