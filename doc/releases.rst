@@ -40,8 +40,9 @@ Release  Commit   Configuration            Contents
 
 Release 1.2.1 keeps the three layouts and their configurations (section
 6). Release 1.3 builds the three layouts again on the same
-configurations (section 7). The commits and release runs of 1.2.1 and 1.3
-are named in the README's release table.
+configurations (section 7). Release 1.4 mends the RTL and constraints and
+builds the three layouts again (section 8). The commits and release runs
+of 1.2.1, 1.3 and 1.4 are named in the README's release table.
 
 1.2 Building and judging
 ------------------------
@@ -86,9 +87,11 @@ section 5.5.
 
 The block is signed off and released as 1.0.1. Release 1.1 is signed off
 on its own configuration, and release 1.2 on its own configuration with
-its own layout and views. Release 1.3 replaces the three layouts and
-their views, each signed off on the same configuration as before. The RTL is frozen, and a later RTL change needs
-a reason from a report, a review or a failing test. The outline is a core
+its own layout and views. Releases 1.3 and 1.4 replace the three layouts
+and their views, each judged on the same configuration as before. Release
+1.4 changes the RTL for the faults of section 8.1, and the RTL is
+otherwise frozen: a later RTL change needs a reason from a report, a
+review or a failing test. The outline is a core
 of 110.16 x 222.48 um in a die of 114.48 x 226.80 um (die_area_um2
 25,964, a locked goal of at most 25,965) at 53% starting utilization. The
 design is flat, so flat timing across a hierarchy does not apply.
@@ -837,3 +840,129 @@ items stay open:
   four mutant survivors, the DRC windows, the macros' estimates, the LVS
   without device extraction, repeatability on one machine only, the
   levers of run 035) stand for 1.3.
+
+8 Release 1.4
+=============
+
+8.1 Changes
+-----------
+
+Release 1.4 changes the RTL and the constraints of the block and builds
+the three layouts again, on the same pins, outline and sign-off
+configurations. Each change below mends a fault for which a new test
+fails on the RTL of release 1.3 and passes now.
+
+a. OAM reset around the check word. A committed check word that the
+   framer takes at the first clk_oam edge after rst_oam_n asserts, or
+   just before it, now gives SWAP_PENDING and the swap at S, as at the far
+   end. The read side of the link flips a toggle for every last word
+   accepted at the port, which only rst_dsp_n clears, and the engine
+   waits 24 clk_dsp cycles for its report once the link goes down with
+   the check word in it. rst_dsp_n holds oam_valid at 0 from its
+   assertion, so no word passes the port once it has asserted
+   (interface specification, sections 1.4 and 3).
+b. Far swap symbols. The deadline test also requires S to lie at most
+   32,759 symbols ahead of the count, so a swap symbol 2^15 or more ahead,
+   which the swap rule would take as passed, is never committed
+   (interface specification, section 2.4).
+c. SWAP_MARGIN resets to 64 in place of 16, which covers a message at
+   the framer's bound of 16 clk_oam cycles a word (55 symbols), the
+   test's 2 symbols and the count's step.
+d. Resets in load enables. reg_port's access_start and the gearbox's
+   symbol_start no longer take the reset nets, which assert
+   asynchronously, so the held request and the symbol numbers load whole
+   or not at all at the edge that takes a reset. ``make reset-paths``
+   checks every crossing reset's path into the RTL's registers.
+e. Gray write pointer. The OAM FIFO's write pointer into its
+   synchronizer is bounded to one clk_dsp period, below the time between
+   two of its steps, in place of the 6.4 ns of the held words.
+f. Crossing skew. The integration notes, section 3.3, give how far
+   clk_afe may lead and lag clk_dsp at the pins, from the gearbox
+   crossing's slack on each final database.
+
+The release 1.1 patch (eco/budget.patch) was cut while SWAP_MARGIN reset
+to 16, and one of its context lines in the testbench still reads so.
+``eco/tree.sh`` rebases that one line before it applies the patch and
+stops unless exactly one line changes. The patch itself is unchanged.
+
+8.2 Runs
+--------
+
+Run 044 built the three layouts from an empty build/ and an empty HOME at
+commit b16403b, the RTL, constraints and flow of the release, in one
+``make signoff`` of 8,706 s. Its sign-off steps stopped at once, because
+the command refuses ``--record`` with ``--release``, and every own check
+(9 of 9) and view check (6 of 6) passed in each configuration. Each
+configuration was then judged with ``--record``, which wrote
+runs/signoff.csv::
+
+   SIGNOFF PASS dmtrx: 30 passed; not applicable: frozen, antenna, levels, record
+   SIGNOFF FAIL dmtrx_eco (not signed off): 29 passed; failed: frozen; not applicable: antenna, levels, faults, record
+   SIGNOFF PASS dmtrx_1200: 30 passed; not applicable: antenna, levels, faults, record
+
+The ECO's frozen table excepts the 30 gates that the ECO sweeps, by
+instance name, and named them as synthesis numbered them for release 1.3.
+The new RTL shifts the numbering by 380, and the table now names the 30
+AO21 gates of this layout. The release's judgement with ``--release``
+is run 045.
+
+8.3 Figures
+-----------
+
+The figures of each configuration before and after the change are given
+in the following table, from run 042 (release 1.3) and run 044 (release
+1.4). Slack is the worst over all paths of the mode, and every total
+negative slack is 0.
+
+=====================================  ==============  ==================  ==================
+Figure                                 Configuration   1.3 (run 042)       1.4 (run 044)
+=====================================  ==============  ==================  ==================
+Setup, func, SS                        base            +6.5 ps             +20.1 ps
+                                       ECO of 1.1      +8.8 ps             +20.1 ps
+                                       grade           +7.9 ps             +7.7 ps
+Hold, func, FF                         base            +4.1 ps             +7.4 ps
+                                       ECO of 1.1      +4.1 ps             +2.9 ps
+                                       grade           +4.3 ps             +6.3 ps
+Hold, shift, SS                        base            +2.8 ps             +9.8 ps
+                                       ECO of 1.1      +2.6 ps             +9.5 ps
+                                       grade           +6.7 ps             +10.3 ps
+Insertion at SS, latest, clk_dsp       base            340.5 ps            342.6 ps
+                                       grade           334.8 ps            320.2 ps
+Spread on scan_clk, shift, SS          base            57.4 ps             50.9 ps
+                                       grade           46.4 ps             57.0 ps
+Hold buffers, share of cell area       base            4.17%               4.27%
+                                       grade           4.13%               4.19%
+ECO cells added, removed; nets         ECO of 1.1      47, 30; 116         46, 30; 171
+rerouted
+Trunk segments on M6 and M7, 0.16 um   base, grade     51, 41              37, 45
+Cells synthesized, planned size        base            60,088, 62,086      60,277, 62,275
+Power at TT, workload                  base, grade     148.8, 156.3 mW     148.8, 156.3 mW
+Mutants, all and control               base            28 of 30, 18 of 20  29 of 30, 18 of 20
+=====================================  ==============  ==================  ==================
+
+Every figure meets its limit, and throughput, latency, outline, IR drop,
+DRC, LVS and coverage stay as in release 1.3. The worst margins of 1.4
+are the ECO's hold of +2.9 ps at FF, the grade's setup of +7.7 ps at SS
+and the clk_dsp tree's latest sink at 342.6 ps of 350 ps.
+
+8.4 Open items
+--------------
+
+Release 1.4 closes the OAM reset around the check word, the far swap
+symbols, SWAP_MARGIN's reset value, the resets in load enables, the Gray
+write pointer's bound and the crossing's pin skew. The following items
+are open:
+
+* rst_dsp reaches, through the enables of 11 clock gates, 73 registers
+  that it does not clear (FFT stage lines, engine and snapshot data).
+  ``make reset-paths`` lists them and does not fail on them, because
+  every clk_dsp register restarts on rst_dsp and the four-state reset
+  check shows no output depending on their contents after it.
+* The deadline test's second bound is tested with SWAP_LEAD plus
+  SWAP_MARGIN at 32,815 and 32,777, not at its edge.
+* The gearbox crossing lets clk_afe arrive at most 7.2 ps (grade) and
+  8.6 ps (base) before clk_dsp at the pins, a tight figure for a chip
+  tree (integration notes, section 3.3).
+* The open items of section 7.4 stand for 1.4, with the mutant survivors
+  D:2, D:90 and D:106 in the base's draw and D:2, D:7, D:90 and D:106 in
+  the ECO's and the grade's.

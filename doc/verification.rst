@@ -637,6 +637,11 @@ With the ENERGY_BUDGET reset value of release 1.1 and the bench of section
 1.5, draw D again caught 28 of 30 and 18 of 20 (``PASS mutants 2 of 2 items
 passed``), with the same four survivors.
 
+On the RTL of release 1.4 (run 044), draw D caught 29 of 30 and 18 of 20
+in the base, where the equivalence proof took D:7, and 28 of 30 and 18 of
+20 on the ECO's and the grade's patched sources, with the same four
+survivors.
+
 The checks that caught the former survivors are listed below. Each one
 tests behaviour that the specifications state at the ports.
 

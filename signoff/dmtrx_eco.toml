@@ -24,11 +24,11 @@ gds   = "build/eco/11_final.gds"
 start  = "build/flow/11_final.odb"
 keep   = ["pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
-  "_079865_", "_079866_", "_079867_", "_079868_", "_079873_", "_079874_",
-  "_079875_", "_079876_", "_079889_", "_079890_", "_079891_", "_079892_",
-  "_079895_", "_079896_", "_079897_", "_079898_", "_079899_", "_079900_",
-  "_079903_", "_079904_", "_079911_", "_079912_", "_079915_", "_079916_",
-  "_079921_", "_079922_", "_079923_", "_079924_", "_079925_", "_079926_",
+  "_080245_", "_080246_", "_080247_", "_080248_", "_080253_", "_080254_",
+  "_080255_", "_080256_", "_080269_", "_080270_", "_080271_", "_080272_",
+  "_080275_", "_080276_", "_080277_", "_080278_", "_080279_", "_080280_",
+  "_080283_", "_080284_", "_080291_", "_080292_", "_080295_", "_080296_",
+  "_080301_", "_080302_", "_080303_", "_080304_", "_080305_", "_080306_",
 ]
 reason = "gates of the old next-state cones of the ENERGY_BUDGET bits whose reset value changes, left driving nothing once the new cones drive the D pins, and swept"
 

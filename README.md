@@ -13,7 +13,7 @@ with 14 SRAM macros, four clocks and two modes (`func`, `shift`).
 
 ![Routed dmtrx](runs/routed.png)
 
-The picture shows the routed base of release 1.3 (run 042, 110 x 222 um
+The picture shows the routed base of release 1.4 (run 044, 110 x 222 um
 core), drawn by `make routed-picture`: the macros, outlined, at the north
 edge, along the east edge, in the middle and in the south-east, and the
 signal wires on M2 to M4 in shades of blue, M5 in green, M6 in yellow and
@@ -21,11 +21,12 @@ M7 in red.
 
 ## Targets and results
 
-The locked targets and the figures of the three layouts of release 1.3
-are given in the following table, from run 042, the working build of
-release 1.3, whose figures the release run (run 043) repeated. The figures of earlier releases, and a before-and-after
-table for each configuration, are in the Morwong-DMTRX Release Notes,
-sections 3.3, 4.4, 5.4 and 7.3. Slack is the worst over all paths of the
+The locked targets and the figures of the three layouts of release 1.4
+are given in the following table, from run 044, which built them from an
+empty build/ at commit b16403b and judged each with the sign-off command.
+The figures of earlier releases, and a before-and-after table for each
+configuration, are in the Morwong-DMTRX Release Notes, sections 3.3, 4.4,
+5.4, 7.3 and 8.3. Slack is the worst over all paths of the
 mode, and every total negative slack is 0. Power and drop rest on the
 macros' typical-only views and are estimates. A dash marks a figure not
 listed for that configuration.
@@ -35,29 +36,30 @@ listed for that configuration.
 | Throughput, delivered bits at the bring-up loading, right or wrong | at least 3,700 Mb/s (grade: 3,947 Mb/s) | 3,705.8 Mb/s | 3,705.8 Mb/s | 3,953.1 Mb/s |
 | Latency, first ADC word to last FEC word | at most 1,250 cycles | 1,145 cycles | 1,145 cycles | 1,145 cycles |
 | Outline, `die_area_um2` (die 114.48 x 226.80 um) | at most 25,965 um2 | 25,964 um2 | outline frozen, 0 changes | 25,964 um2, pins and outline of 1.1 |
-| Setup, func, SS / TT / FF | 0 ps | +6.5 / +258.9 / +398.5 ps | +8.8 / +259.2 / +398.4 ps | +7.9 / +211.8 / +312.7 ps |
-| Hold, func, SS / TT / FF | 0 ps | +23.4 / +15.2 / +4.1 ps | +23.4 / +15.2 / +4.1 ps | +22.0 / +14.1 / +4.3 ps |
-| Setup, shift, SS / TT / FF | 0 ps | +6,830 / +7,120 / +7,275 ps | +6,830 / +7,119 / +7,275 ps | +6,790 / +7,092 / +7,256 ps |
-| Hold, shift, SS / TT / FF | 0 ps | +2.8 / +10.2 / +4.1 ps | +2.6 / +9.8 / +4.1 ps | +6.7 / +13.8 / +4.3 ps |
-| Insertion delay at SS, latest sink, clk_dsp / clk_afe | at most 350 ps | 340.5 / 284.4 ps | 340.5 / 284.5 ps | 334.8 / 279.2 ps |
-| Skew at SS, clk_dsp / clk_afe / clk_oam / clk_reg | at most 80 ps | 55.3 / 12.1 / 2.0 / 1.9 ps | 55.3 / 12.1 / 2.0 / 1.9 ps | 46.4 / 14.6 / 1.7 / 1.9 ps |
-| Spread over all registers on scan_clk, shift, SS / FF | at most 80 ps | 57.4 / 40.0 ps | 57.4 / 40.0 ps | 46.4 / 39.8 ps |
-| Clock slew at registers, TT | at most 60 ps | 27.4 ps | 27.4 ps | 30.5 ps |
+| Setup, func, SS / TT / FF | 0 ps | +20.1 / +258.0 / +351.7 ps | +20.1 / +258.0 / +353.1 ps | +7.7 / +233.9 / +355.2 ps |
+| Hold, func, SS / TT / FF | 0 ps | +29.3 / +20.6 / +7.4 ps | +15.6 / +7.5 / +2.9 ps | +19.1 / +17.4 / +6.3 ps |
+| Setup, shift, SS / TT / FF | 0 ps | +6,846 / +7,129 / +7,283 ps | +6,846 / +7,129 / +7,283 ps | +6,842 / +7,128 / +7,281 ps |
+| Hold, shift, SS / TT / FF | 0 ps | +9.8 / +16.5 / +7.4 ps | +9.5 / +7.5 / +2.9 ps | +10.3 / +15.3 / +6.3 ps |
+| Insertion delay at SS, latest sink, clk_dsp / clk_afe | at most 350 ps | 342.6 / 284.9 ps | 342.6 / 285.1 ps | 320.2 / 269.0 ps |
+| Skew at SS, clk_dsp / clk_afe / clk_oam / clk_reg | at most 80 ps | 57.7 / 12.7 / 1.8 / 1.3 ps | 57.6 / 12.7 / 1.8 / 1.3 ps | 57.0 / 16.7 / 1.5 / 1.2 ps |
+| Spread over all registers on scan_clk, shift, SS / FF | at most 80 ps | 50.9 / 46.4 ps | 50.8 / 46.4 ps | 57.0 / 40.0 ps |
+| Clock slew at registers, TT | at most 60 ps | 30.3 ps | 30.3 ps | 40.7 ps |
 | Scheduled offsets | early, at most 120 ps | none needed | none needed | none needed |
-| Hold buffers, share of cell area | under 10% | 4.17% (5,570 buffers) | 4.17% | 4.13% (5,538 buffers) |
-| SLVT cells | at most 35% | 0.51% | 0.51% | 0.80% |
-| Static IR drop, each SRAM at 2.5 mW, VSS / VDD | at most 3% | 2.63% / 2.36% | 2.63% (VSS) | 2.76% / 2.47% |
-| clk_dsp feed and trunk on M6 and M7, drawn in the GDS | 0.16 um | 51 segments, all 0.160 um | 51 segments, all 0.160 um | 41 segments, all 0.160 um |
+| Hold buffers, share of cell area | under 10% | 4.27% (5,729 buffers) | 4.27% | 4.19% (5,638 buffers) |
+| SLVT cells | at most 35% | 0.52% | 0.52% | 0.60% |
+| Static IR drop, each SRAM at 2.5 mW, VSS / VDD | at most 3% | 2.63% / 2.36% | 2.63% / 2.36% | 2.76% / 2.47% |
+| clk_dsp feed and trunk on M6 and M7, drawn in the GDS | 0.16 um | 37 segments, all 0.160 um | 37 segments, all 0.160 um | 45 segments, all 0.160 um |
 | Other nets within the trunk rule's spacing | none | 0 | 0 | 0 |
 | Routing, DRC, LVS | clean | 0 opens, 0 router and 0 deck violations, 0 LVS opens or shorts | as the base | as the base |
 | Scan chains | 16, each under 1,000 flops | 16, at most 748 flops, all shift | - | - |
 | Hand-off views rebuilt equal to the committed views | equal, Liberty within 1% | 5 of 5 equal | 5 of 5 equal | 7 of 7 equal, LEF equal to the base's |
-| Mutants caught, all / control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
-| Coverage, lines / branches | 90% | 99.2% / 97.4% | 99.2% / 97.4% | 99.2% / 97.4% |
+| Gearbox crossing, clk_afe early / late at the pins | reported | at most 8.6 / 501.9 ps | at most 8.8 / 501.7 ps | at most 7.2 / 422.2 ps |
+| Mutants caught, all / control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
+| Coverage, lines / branches | 90% | 99.1% / 97.3% | 99.1% / 97.3% | 99.1% / 97.3% |
 | Gate-level runs, synthesized and final netlists | all pass | 24 of 24 items | 24 of 24 items | 24 of 24 items |
 | Planted faults of the own checks | all caught | 5 of 5 | not applicable | - |
-| Cells, planned size | 52,000, corrected to 62,000 | 62,086 | - | - |
-| Cells, synthesized (locked ceiling `cells` 104,000) | at most 156,000, buffers and ties aside | 60,088 | - | - |
+| Cells, planned size | 52,000, corrected to 62,000 | 62,275 | - | - |
+| Cells, synthesized (locked ceiling `cells` 104,000) | at most 156,000, buffers and ties aside | 60,277 | - | - |
 | Power at TT on the workload | reported | 148.8 mW | 148.8 mW | 156.3 mW (1.9 mW leakage) |
 | Record in runs/signoff.csv | within 2% | recorded | recorded | recorded |
 
@@ -115,6 +117,26 @@ runs, are listed in the following table.
 | 1.2 | 1f5c046 | signoff/dmtrx_1200.toml | SIGNOFF PASS dmtrx_1200: 30 passed, 31 passed with `--release` (run 037) | 036 (layout and sign-off), 037 (`make signoff` release run) |
 | 1.2.1 | ee1b117 | all three | SIGNOFF PASS dmtrx, dmtrx_eco and dmtrx_1200: 31 passed each, with `--release`, from an empty build/ | 040 (`make signoff` release run, 7,907 s) |
 | 1.3 | 9dc34c0 | all three | SIGNOFF PASS dmtrx, dmtrx_eco and dmtrx_1200: 31 passed each, with `--release`, from an empty build/ | 041 (trunk rule, checks), 042 (working build), 043 (`make signoff` release run, 8,325 s) |
+| 1.4 | the commit that adds this row | all three | SIGNOFF PASS dmtrx 30 passed, dmtrx_1200 30 passed, with `--record`; dmtrx_eco 29 passed and failed frozen on the cell names of its exception list, since renamed; release judgement in run 045 | 044 (layouts from an empty build/ at b16403b, 8,706 s, and sign-off runs) |
+
+Release 1.4 mends four faults of the RTL and one of the constraints,
+each with a test that fails on release 1.3 and passes now, and builds the
+three layouts again on the same pins, outline and configurations
+(Morwong-DMTRX Release Notes, section 8). A committed check word that the
+framer takes at the first clk_oam edge of an OAM reset, or just before
+it, now swaps at both ends, and rst_dsp_n stops oam_valid as it asserts.
+The deadline test no longer commits a swap symbol 2^15 or more ahead.
+SWAP_MARGIN resets to 64, which covers a message at the framer's bound.
+The register port and the gearbox no longer put an asynchronously
+asserting reset into the load enables of registers that it does not
+clear. The OAM FIFO's Gray write pointer is bounded to one clk_dsp
+period. The integration notes give how far clk_afe may lead and lag
+clk_dsp at the pins (section 3.3). Run 044 built the three layouts in one
+`make signoff` from an empty build/ at commit b16403b, the RTL and
+constraints of the release, in 8,706 s. Its sign-off steps stopped at
+once, because `--record` can't be combined with `--release`, and its own
+checks (9 of 9) and view checks (6 of 6) passed in each configuration.
+The three configurations were then judged with `--record`.
 
 Release 1.3 builds all three layouts again. The clk_dsp feed and trunk
 keep their non-default rule through every detailed route and are drawn
@@ -138,31 +160,52 @@ and so do the base's and the ECO's databases (runs/043_release_1_3.rst).
 
 ## Status
 
-Release 1.3 (commit 9dc34c0) is signed off: from an empty build/ (run
-043) each of the three configurations passed the `signoff` command with
-`--release` (31 checks each), its nine own checks and its six view
-checks. The figures above are run 042's, which run 043 repeated. After
-the release commit only this README and runs/ changed. The RTL is
-frozen, and a later change needs a reason from a report, a review or a
-failing test. The design is flat. Closed are the specifications and
-review record, the model, the RTL, the testbench with coverage, mutants
-and gate-level runs, the constraints, the flow to GDS with its ECO stage,
-the scan chains and clock trees with the trunk at its rule's width, hold
-in both modes, the shift-mode spread, every sign-off and own check, and
-the hand-off views with the integration notes. What the sign-off leaves
-out is given in the Morwong-DMTRX Release Notes, section 1.3. The
-following items are open:
+Release 1.4 is built and judged in run 044, and its judgement with
+`--release` (run 045) is recorded in runs/ when it ends. In run 044 the
+base and the grade passed the `signoff` command (30 checks each, with
+`--record`, which leaves the record check out), and every configuration
+passed its nine own checks and its six view checks. The ECO of release
+1.1 passed 29 checks and failed frozen only, because its exception list
+named the 30 swept gates by their release 1.3 instance names; the list
+now names this layout's 30 (signoff/dmtrx_eco.toml). The RTL changed for
+the faults of section 8 of the Release Notes and is otherwise frozen; a
+later change needs a reason from a report, a review or a failing test.
+The design is flat. Closed are the specifications and review record, the
+model, the RTL, the testbench with coverage, mutants and gate-level runs,
+the unit benches with the OAM reset, deadline and margin runs, the reset
+race bench and the reset path check, the constraints, the flow to GDS
+with its ECO stage, the scan chains and clock trees with the trunk at
+its rule's width, hold in both modes, the shift-mode spread, every
+sign-off and own check, and the hand-off views with the integration
+notes. What the sign-off leaves out is given in the Morwong-DMTRX Release
+Notes, section 1.3. The following items are open:
 
 - Performance: the tone SNR without upsampling is about 18 dB (review item
   M2), a listed limit. At the default carrier 8.3% of the delivered bits
   are wrong (Release Notes, section 3.4).
-- Mutants: four survivors (D:2, D:7, D:90, D:106), each described in the
+- Mutants: survivors D:2, D:90 and D:106 in the base's draw, and D:2,
+  D:7, D:90 and D:106 in the ECO's and the grade's, each described in the
   top-level verification document.
 - Flow repeatability: closed for one machine (run 025), no other tried.
-- Margins of 1.3 (run 042): shift hold +2.8 ps at SS and hold +4.1 ps at
-  FF in the base and the ECO, setup +6.5 ps at SS in the base, hold
-  +4.3 ps at FF in the grade, and the clk_dsp tree's latest sink at
-  340.5 ps of 350 ps.
+- Margins of 1.4 (run 044): hold +2.9 ps at FF in the ECO of 1.1 (func
+  and shift), +7.4 ps in the base and +6.3 ps in the grade, setup +7.7 ps
+  at SS in the grade, and the clk_dsp tree's latest sink at 342.6 ps of
+  350 ps. The gearbox crossing lets clk_afe arrive at most 7.2 ps (grade)
+  and 8.6 ps (base) before clk_dsp at the pins (Integration Notes,
+  section 3.3).
+- rst_dsp reaches, through the enables of 11 clock gates, 73 registers
+  that it does not clear (FFT stage lines, engine and snapshot data). The
+  reset path check lists them and does not fail on them, because every
+  clk_dsp register restarts on rst_dsp and the four-state reset check
+  shows no output depending on their contents after it.
+- The deadline test's second bound is tested with SWAP_LEAD plus
+  SWAP_MARGIN at 32,815 and 32,777, not at its edge (S 32,759 and 32,760
+  symbols ahead of the count).
+- OAM reset: a reset of rst_dsp_n that asserts within the framer's setup
+  window of a clk_oam edge makes oam_valid fall inside that window, as an
+  asynchronous reset must.
+- The release 1.1 patch (eco/budget.patch, locked) carries SWAP_MARGIN's
+  old reset value in one context line, which eco/tree.sh rebases.
 - Release 1.1: the new reset value's figures come from the model, not the
   RTL bench.
 - Release 1.2: the levers of run 035 are kept out. Sign-off read the south
