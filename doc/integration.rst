@@ -12,12 +12,12 @@ the arithmetic in the functional specification. These notes give what the
 chip needs to place, clock, feed and route around the block.
 
 Every figure below names the run that gave it. The figures are those of
-run 042, the build of release 1.3, from the sign-off command and the
+run 044, the build of release 1.4, from the sign-off command and the
 project's own checks on the same final database, unless a table or
 sentence says otherwise. Where a figure is unchanged from run 025, the
 signed-off release 1.0.1 build of the flow of commit 6755acd, both runs are
-named. The changes of release 1.3 are described in the Morwong-DMTRX
-Release Notes, section 7.
+named. The changes of release 1.4 are described in the Morwong-DMTRX
+Release Notes, section 8.
 
 1 Block
 =======
@@ -33,14 +33,14 @@ in um from the south-west corner of the die.
 ==============================  ==========================  =========
 Figure                          Value                       Run
 ==============================  ==========================  =========
-die                             114.48 x 226.80 um          025, 042
-die_area_um2                    25,964 (limit 25,965)       025, 042
-core                            110.16 x 222.48 um          025, 042
-margin, core to die             2.16 um on each side        025, 042
-standard cells                  70,270 in 9,739 um2         042
-SRAM macros                     14, 4,058 um2               025, 042
-signal routing layers           M2 to M7                    025, 042
-supply mesh layers              M7 to M9                    025, 042
+die                             114.48 x 226.80 um          025, 044
+die_area_um2                    25,964 (limit 25,965)       025, 044
+core                            110.16 x 222.48 um          025, 044
+margin, core to die             2.16 um on each side        025, 044
+standard cells                  70,605 in 9,774 um2         044
+SRAM macros                     14, 4,058 um2               025, 044
+signal routing layers           M2 to M7                    025, 044
+supply mesh layers              M7 to M9                    025, 044
 ==============================  ==========================  =========
 
 The macros and their placement are given in the functional
@@ -81,7 +81,7 @@ layers then alternate pin by pin. Within a bus, bit 0 is southmost on the
 west edge and westmost on the north edge. The groups are listed in the
 following table in order along each edge, with the centres of their first
 and last pins measured on the final database of run 025 and again on the
-abstract of run 042, which places every pin as run 025 did (y from the
+abstract of run 044, which places every pin as run 025 did (y from the
 south edge on the west side, x from the west edge on the north side).
 
 ======  ==============  ===================================================  =======  ========  ========  ========
@@ -112,7 +112,7 @@ edges carry no pins. VDD and VSS are pins on M9 (section 7).
 Every clock enters at the north centre and passes a clock mux just inside
 the edge, which selects scan_clk when scan_mode is 1. The clocks are
 listed in the following table, with the centre of each pin on the north
-edge in run 025 and run 042.
+edge in run 025 and run 044.
 
 =========  ========  =====  ============  ==========================================
 Clock      Pin x um  Layer  Frequency     Source and relation
@@ -133,7 +133,7 @@ rule, which keeps the layer's spacing on M1 and M2, twice the minimum
 spacing on M3 to M5 and 0.072 um on M6 and M7. The rule is kept through
 every detailed route, the ECO routes included, so the hand-off GDS carries
 the tree that the functional specification describes in section 11.1. In
-run 042 all 51 segments of the three nets on M6 and M7 are drawn at
+run 044 all 37 segments of the three nets on M6 and M7 are drawn at
 0.16 um, and the project's rule-spacing check found no other net closer to
 them than the rule's spacing, the router's pin access left out.
 Releases 1.0.1 to 1.2.1 carried these nets at 0.032 um.
@@ -148,33 +148,33 @@ left out, as the sign-off command measures it. The latest arrival and the
 skew are those of the project's clock check, which counts the macro clock
 pins as well. The port-register column gives the largest distance of a
 register on a port path from the mean, as the sign-off command measures
-it. The figures of run 042 are given in the following table, in ps.
+it. The figures of run 044 are given in the following table, in ps.
 
 =========  ======  ======  ======  ======  ==============
 Clock      Corner  Mean    Latest  Skew    Port registers
 =========  ======  ======  ======  ======  ==============
-clk_dsp    SS      308.7   340.5   55.3    25.0
-clk_dsp    TT      236.4   --      --      17.4
-clk_dsp    FF      195.3   215.7   35.5    14.3
-clk_afe    SS      275.3   284.4   12.1    4.3
-clk_afe    TT      203.7   --      --      3.2
-clk_afe    FF      163.6   170.4   8.8     2.5
-clk_oam    SS      163.5   164.7   2.0     1.1
-clk_oam    TT      112.3   --      --      1.1
-clk_oam    FF      83.9    85.0    2.0     1.2
-clk_reg    SS      135.6   136.5   1.9     1.0
-clk_reg    TT      94.4    --      --      0.9
-clk_reg    FF      71.4    72.2    1.6     0.9
+clk_dsp    SS      302.4   342.6   57.7    23.0
+clk_dsp    TT      230.6   --      --      14.8
+clk_dsp    FF      189.7   211.4   35.2    10.8
+clk_afe    SS      274.7   284.9   12.7    9.7
+clk_afe    TT      202.7   --      --      8.0
+clk_afe    FF      162.5   169.9   9.5     6.9
+clk_oam    SS      169.7   170.5   1.8     1.0
+clk_oam    TT      116.0   --      --      0.9
+clk_oam    FF      86.5    87.2    1.6     0.8
+clk_reg    SS      139.5   140.1   1.3     0.6
+clk_reg    TT      96.6    --      --      0.7
+clk_reg    FF      72.9    73.7    1.5     0.8
 =========  ======  ======  ======  ======  ==============
 
 The clock check runs at SS and FF only, so no latest arrival or skew is
 given at TT. The limits are 350 ps of insertion delay at SS on clk_dsp and
 clk_afe, as the AFE's word timing assumes, 80 ps of skew in every domain,
 and port registers within 5% of the period of the mean. The slew at the
-register clock pins is at most 27.4 ps at TT in run 042 (limit 60 ps), in
+register clock pins is at most 30.3 ps at TT in run 044 (limit 60 ps), in
 both modes.
 
-The clk_afe skew at SS is 12.1 ps in run 042, against 46.1 ps in run 025.
+The clk_afe skew at SS is 12.7 ps in run 044, against 46.1 ps in run 025.
 A register far from its leaf buffer gets a buffer halfway along, which is
 now fed from the leaf buffer's input, so the two flops of the clk_afe
 reset synchronizer sit at the same tree level as the other clk_afe
@@ -224,10 +224,10 @@ from the clock pin. It takes as reference the register whose arrival is
 nearest that mean at every corner. An input budget of 3,200 ps on
 oam_ready thus lets the data reach the pin up to 3,200 ps after the clk_oam
 edge reaches the block's registers, which is the edge at the pin plus the
-mean of section 3.2 (163.5 ps at SS in run 042). Likewise the output
+mean of section 3.2 (169.7 ps at SS in run 044). Likewise the output
 budget of 360 ps on fec_data is the time that the chip may take from the
 pin to the setup of its capturing register, counted from the clk_dsp edge
-at the block's mean arrival (308.7 ps after the pin at SS in run 042).
+at the block's mean arrival (302.4 ps after the pin at SS in run 044).
 
 The chip tree should therefore take each block clock pin as a sink whose
 own insertion delay is the mean of section 3.2 at each corner. The skew
@@ -248,29 +248,28 @@ In shift mode scan_clk drives every tree through the clock muxes. Delay
 buffers at the scan_clk input of the clk_afe, clk_oam and clk_reg muxes
 balance those three trees against clk_dsp, and act in shift mode only
 (functional specification, section 11.7). The shift-mode budgets count
-from the mean arrival of scan_clk over all registers, which is 334.2 ps
-at SS, 254.2 ps at TT and 208.5 ps at FF in run 042, with the port
-registers up to 28.6 ps, 17.4 ps and 19.2 ps from that mean (limit
+from the mean arrival of scan_clk over all registers, which is 327.9 ps
+at SS, 248.3 ps at TT and 202.8 ps at FF in run 044, with the port
+registers up to 22.7 ps, 14.9 ps and 24.4 ps from that mean (limit
 500 ps). The arrival through each tree is given in the following table,
-from the project's clock check of run 042, in ps.
+from the project's clock check of run 044, in ps.
 
 =================  =========  ===========  =========  ===========
 Tree on scan_clk   SS mean    SS latest    FF mean    FF latest
 =================  =========  ===========  =========  ===========
-clk_dsp            333.8      365.5        208.7      229.1
-clk_afe            358.5      367.7        207.5      214.3
-clk_oam            356.3      357.5        190.0      191.2
-clk_reg            358.7      359.6        194.8      195.7
+clk_dsp            327.6      367.8        203.2      224.9
+clk_afe            339.8      350.0        196.4      203.8
+clk_oam            337.5      338.2        179.3      180.1
+clk_reg            345.7      346.3        186.9      187.7
 =================  =========  ===========  =========  ===========
 
 The skew within each tree is that of functional mode (section 3.2). The
 spread over all scan_clk registers, macros left out, is limited to 80 ps,
 and the project's clock check judges it in every configuration. It is
-57.4 ps at SS and 40.0 ps at FF in run 042, so the limit is met. At SS it
-runs from the earliest clk_dsp registers to the clk_afe reset
-synchronizer. In run 025, with the synchronizer a tree level later, it was
-88.1 ps at SS and was not judged. Shift-mode hold is met at every corner
-in run 042.
+50.9 ps at SS and 46.4 ps at FF in run 044, so the limit is met. At SS it
+runs from the earliest to the latest clk_dsp registers. In run 025, with
+the clk_afe reset synchronizer a tree level later, it was 88.1 ps at SS
+and was not judged. Shift-mode hold is met at every corner in run 044.
 
 4 Port budgets
 ==============
@@ -302,7 +301,7 @@ The scan ports are held to a fifth of their chain's clock period in this
 mode. scan_mode and scan_en are held at 0. The reset inputs have no port
 budget (section 5). Every input is taken as driven by a
 BUFx4_ASAP7_75t_R and every output as loaded by 5 fF, in both modes. Every
-budget was met at SS, TT and FF in run 025 and run 042.
+budget was met at SS, TT and FF in run 025 and run 044.
 
 4.2 Shift mode
 --------------
@@ -318,7 +317,7 @@ reg_write, reg_addr, reg_wdata
 every output, scan_out included                     scan_clk   mean          --         2,000
 ==================================================  =========  ============  =========  ==========
 
-Every budget was met at SS, TT and FF in run 025 and run 042.
+Every budget was met at SS, TT and FF in run 025 and run 044.
 
 5 Resets
 ========
@@ -364,7 +363,7 @@ bounded to one period of that synchronizer's clock (10 ns of scan_clk in
 shift mode), with no hold check, so the chip needs no timing relation
 between a reset and any clock. The resets were tested at 30 ns, alone and
 together, by the testbench runs resets and crossing_resets, and by the
-four-state reset simulation, all of which passed in run 025 and run 042.
+four-state reset simulation, all of which passed in run 025 and run 044.
 
 6 Scan chains
 =============
@@ -374,10 +373,10 @@ shift mode scan_mode and scan_en are 1, every tree is clocked by scan_clk
 at 100 MHz, and chain n shifts from scan_in[n] to scan_out[n]. Each scan
 flop passes its inverted output along the chain, so scan_out[n] is
 scan_in[n] delayed by the chain's length in scan_clk cycles, and inverted
-where the table gives an inversion of 1. The 14 reset synchronizer flops
+where the table gives an inversion of 1. The 16 reset synchronizer flops
 are on no chain. Each chain is ordered along the clock tree of its domain
 (functional specification, section 11.6), and its ends are wired to its
-scan ports at the north edge. The chains of run 025 and run 042, from the
+scan ports at the north edge. The chains of run 044, from the
 project's scan check on the final netlist, are listed in the following
 table.
 
@@ -385,26 +384,26 @@ table.
 Chain      Clock      Ports    Flops   Inversion
 =========  =========  =======  ======  =========
 0          clk_dsp    0        747     1
-1          clk_dsp    1        747     1
-2          clk_dsp    2        747     1
-3          clk_dsp    3        747     1
+1          clk_dsp    1        748     0
+2          clk_dsp    2        748     0
+3          clk_dsp    3        748     0
 4          clk_dsp    4        747     1
-5          clk_dsp    5        747     1
+5          clk_dsp    5        748     0
 6          clk_dsp    6        748     0
-7          clk_dsp    7        747     1
+7          clk_dsp    7        748     0
 8          clk_dsp    8        747     1
-9          clk_dsp    9        747     1
-10         clk_dsp    10       747     1
-11         clk_dsp    11       747     1
+9          clk_dsp    9        748     0
+10         clk_dsp    10       748     0
+11         clk_dsp    11       748     0
 12         clk_dsp    12       748     0
 13         clk_afe    13       65      1
-14         clk_oam    14       36      0
+14         clk_oam    14       37      1
 15         clk_reg    15       91      1
 =========  =========  =======  ======  =========
 
 The ports column gives the index n of scan_in[n] and scan_out[n]. The 16
-chains hold 9,905 flops. Every chain shifted correctly in run 025 and
-run 042. The block is timed in two modes only, func and shift, so no
+chains hold 9,914 flops. Every chain shifted correctly in run 025 and
+run 044. The block is timed in two modes only, func and shift, so no
 capture mode has its own constraints.
 
 7 Supplies
@@ -418,7 +417,7 @@ corner and 0.63 V at the slow corner. The grid runs from the M1 and M2
 cell rails through straps on M3, M5 and M6 to a mesh on M7, M8 and M9.
 Widths and pitches are given in the functional specification, section 9.4.
 The block pins are the M9 straps, listed in the following table from the
-abstracts of run 025 and run 042, which place them alike.
+abstracts of run 025 and run 044, which place them alike.
 
 ======  =====  ======  ==========  ===========================  =================
 Net     Layer  Straps  Width um    x of the west edges um       y um
@@ -434,7 +433,7 @@ The grid is fed from a bump array on a 15 um grid centred on the die. A
 VDD bump stands where both grid indices are even and a VSS bump where both
 are odd, counted from the south-west grid point at (12.24, 8.40) um, which
 gives 32 VDD and 21 VSS bumps. Each bump lands a 12 um square pad on the M9
-straps of its net. The static drop of section 7.3 was computed in run 042
+straps of its net. The static drop of section 7.3 was computed in run 044
 with sources on every M9 strap that crosses a pad, at the pad centre and
 4 um to either side (240 VDD and 147 VSS points). The chip's bumps above
 the block must follow this plan, or the drop must be computed again.
@@ -446,8 +445,8 @@ The block's share of the chip's static drop budget is 3% of the supply on
 each rail, 21 mV at 0.7 V, measured from ideal sources at the feed points.
 Drops in the bumps, the package and the chip above M9 add to it. The drop
 at the power of the workload run (section 7.4), with each SRAM at 2.5 mW,
-is given in the following table. The figures of run 042 equal those of
-run 025.
+is given in the following table, from run 044. The figures equal those
+of run 025.
 
 =====  ==========  ======  =================================================
 Rail   Worst drop  Share   Worst point
@@ -462,7 +461,7 @@ VSS    18.4 mV     2.63%   u_fft.u_fft_dl64 at (109.28, 9.936) um
 Power is taken at the typical corner over the testbench's workload run,
 with the final netlist and extracted parasitics. The SRAM macros have a
 typical Liberty view only and are counted at that view's power plus
-2.5 mW each. The figures of run 042, equal to those of run 025 at this
+2.5 mW each. The figures of run 044, equal to those of run 025 at this
 precision, are given in the following table.
 
 ==============================  ==========
@@ -482,7 +481,7 @@ of which leakage                1.9
 The block uses M1 to M7 for its cells, signals and clocks, and M7 to M9
 for its supply mesh, so the chip may route no signal over the block on any
 layer. The whole outline is a keep-out for the chip's cells and wires.
-The hand-off LEF abstract of run 025 and run 042 obstructs M1 to M9 over
+The hand-off LEF abstract of run 025 and run 044 obstructs M1 to M9 over
 the whole outline (114.48 x 226.80 um), and the view check of the hand-off
 views (``make view-checks``) confirms the cover on M1 to M7. The abstract
 of run 019 had left strips of 2.048 um along the east edge and 0.211 um
@@ -498,14 +497,14 @@ An offset clocks a macro clock pin one or more tree levels earlier than
 the registers around it, to serve named paths. The offset table lists each
 one as the macro clock pin, the number of levels and the paths that it
 serves. The table is handed over empty, with its header only, because no
-path of the run 025 or run 042 layout needed an offset, and the project's
+path of the run 025 or run 044 layout needed an offset, and the project's
 clock check found no scheduled offset on either final database.
 
 10 Estimates
 ============
 
 The following figures rest on estimates or on checks that covered part of
-the block, as the notes of the sign-off run 042 state:
+the block, as the notes of the sign-off run 044 state:
 
 * The SRAM macros have a typical timing view only, which serves both the
   slow and the fast corner with a 10% derate. The timing of every path
@@ -514,15 +513,15 @@ the block, as the notes of the sign-off run 042 state:
   the power of section 7.4 and the drop of section 7.3 are estimates.
 * DRC ran on 56 of the die's 276 windows (the default draw). Four further
   draws of 56 windows each passed on the GDS of run 019, and none is
-  recorded for the GDS of run 025 or run 042. How many windows the draws
+  recorded for the GDS of run 025 or run 044. How many windows the draws
   cover together was not computed. Markers in 18 rules that stock blocks
-  break too are not judged (92,349 in run 042).
+  break too are not judged (92,026 in run 044).
 * ASAP7 has no LVS deck. The metal and vias of the GDS were traced to the
   cells' pins, and no device was extracted.
 * The macros are black boxes in the GDS, taken as their LEF pins by DRC
   and LVS.
 * The comparison of the RTL with the final netlist rests on random cycles
-  for 3 of 31,437 compare points, and was made with scan_en and scan_mode
+  for 3 of 31,470 compare points, and was made with scan_en and scan_mode
   at 0.
 * One set of RC rules serves the slow and the fast corner, and glitch
   power is left out.
@@ -538,7 +537,7 @@ The following items are open:
   end test (test_end_to_end_tone_snr), so the bring-up loading of 7 bits on
   every tone can not be decoded even on an ideal channel. No change inside
   the fixed sample rate removes it, and the architecture is kept. The
-  throughput of 3,705.8 Mb/s in run 025 and run 042 counts the bits
+  throughput of 3,705.8 Mb/s in run 025 and run 044 counts the bits
   delivered at the bring-up loading, right or wrong, and is not an
   error-free rate. The bits per symbol that the loading engine gives from
   the measured SNR, and their errors, come from the model only (functional
@@ -550,11 +549,14 @@ The following items are open:
 * ECO retry. The func ECO's retry of nets and pins that the detailed
   router leaves broken ran once on request, on a bus-bit register's pin,
   and routed clean in its second attempt. In the builds of run 025 and
-  run 042 the func ECO routed clean in its first attempt, so no build has
-  needed it.
+  run 042 the func ECO routed clean in its first attempt. In run 044 the
+  base's func ECO did so too, and the grade's stopped on a register's
+  scan-enable pin with no access point (u_fft.u_stage2.memory_word[58]),
+  which the retry routed clean in its second attempt.
 * Mutants. Four mutants of the judged draw survive the testbench in
-  run 025 and run 042. Each is described in the top-level verification
-  document, section 3.2, with why no reachable state shows it.
+  run 025, and three in the base of run 044, where the equivalence proof
+  took D:7. Each is described in the top-level verification document,
+  section 3.2, with why no reachable state shows it.
 * Scan clock in the testbench. The capture_clocking run clocks every
   domain from scan_clk with scan_en low, but no testbench run shifts.
   Shift through every chain is covered by the project's scan check on the
@@ -571,24 +573,25 @@ specification, section 10.2). Firmware that programs the register before
 the first loading run is unaffected.
 
 The change is an ECO on the final database of the block of these notes
-(run 042), built by ``make eco-budget`` into ``build/eco``. Its views are
+(run 044), built by ``make eco-budget`` into ``build/eco``. Its views are
 those of section 1.2, written to ``build/eco/views`` and
 ``build/eco/11_final.gds``, and its LEF, Liberty and SDC views are
 committed under ``eco/views``. Its Liberty and SDC views name ``make
 eco-budget`` on their first line. The LEF
-abstract that run 042 wrote for the ECO equals the base's byte for byte,
+abstract that run 044 wrote for the ECO equals the base's byte for byte,
 so the outline, pins, layers and obstructions of sections 1, 2 and 8
-stand. The ECO added 47 cells and removed 30 in the register bank, moved
-no other cell and left the clock trees as they were (run 027 and
-run 042). The ECO's own sign-off of run 042 gives its worst slacks as
-+8.8 ps of setup and +23.4 ps of hold at SS in func mode, +2.6 ps of hold
-at SS in shift mode and +4.1 ps of hold at FF in both modes. Its power
-(148.8 mW), static drop (2.63% on VSS, 2.36% on VDD), clock slew (27.4 ps
-at TT) and shift-mode spread (57.4 ps at SS, 40.0 ps at FF) equal those of
-the base in run 042. Its clk_dsp feed and trunk are drawn at 0.16 um on
-M6 and M7 in all 51 segments. Its own clock, cell, scan, reset,
-rule-spacing and trunk-width checks and its view checks passed. Other
-figures of these notes were not measured again for release 1.1.
+stand. The ECO added 46 cells and removed 30 in the register bank, moved
+no other cell and left the clock trees as they were (run 044). The ECO's
+own sign-off of run 044 gives its worst slacks as +20.1 ps of setup and
++15.6 ps of hold at SS in func mode, +9.5 ps of hold at SS in shift mode
+and +2.9 ps of hold at FF in both modes. Its power (148.8 mW), static
+drop (2.63% on VSS, 2.36% on VDD) and clock slew (30.3 ps at TT) equal
+those of the base in run 044, and its shift-mode spread is 50.8 ps at SS
+and 46.4 ps at FF, against the base's 50.9 ps and 46.4 ps. Its clk_dsp
+feed and trunk are drawn at 0.16 um on M6 and M7 in all 37 segments.
+Its own clock, cell, scan, reset, rule-spacing and trunk-width checks and
+its view checks passed. Other figures of these notes were not measured
+again for release 1.1.
 
 13 Release 1.2: the 1,200 MHz grade
 ===================================
@@ -618,55 +621,49 @@ grade's periods and the offset table. The LEF, both Liberty models, both
 SDCs and the offset table are committed under ``grade/views``. The
 Liberty models and SDCs name ``make grade-backend`` on their first line.
 The LEF equals the base's ``views/dmtrx.lef`` byte for byte, which
-sign-off's rebuilt check tests on every run of the grade. The full
-sign-off run of the grade in run 042 failed that check alone, because the
-LEF's first line then named ``make grade-backend``. The views were
-written again from the same final database with the first line that
-names no target, and the rebuilt check, run again on its own, found the
-base's committed LEF and the six committed views of the grade equal to the
-built ones. The offset table is empty,
-because no path of the grade needed a scheduled offset in run 042.
+sign-off's rebuilt check tests on every run of the grade. The offset
+table is empty, because no path of the grade needed a scheduled offset in
+run 044.
 
 13.3 Figures
 ------------
 
 The grade's figures come from the sign-off run on its final database in
-run 042 and from the project's own checks on it. Every check of that
-sign-off run passed apart from the rebuilt check (section 13.2). The
-figures are given in the following table.
+run 044 and from the project's own checks on it. Every check of that
+sign-off run passed. The figures are given in the following table.
 
 ==================================  ====================  ==============
-Figure                              Grade (run 042)       Limit
+Figure                              Grade (run 044)       Limit
 ==================================  ====================  ==============
-setup, func, SS / TT / FF           +7.9 / +211.8 /       0 ps
-                                    +312.7 ps
-hold, func, SS / TT / FF            +22.0 / +14.1 /       0 ps
-                                    +4.3 ps
-hold, shift, SS / TT / FF           +6.7 / +13.8 /        0 ps
-                                    +4.3 ps
-clk_dsp latest sink at SS           334.8 ps              350 ps
-clk_afe latest sink at SS           279.2 ps              350 ps
-skew at SS, clk_dsp / clk_afe       46.4 / 14.6 ps        80 ps
-shift spread, all trees, SS / FF    46.4 / 39.8 ps        80 ps
-clock slew at registers, TT         30.5 ps               60 ps
-hold buffers                        4.13% of cell area    under 10%
-SLVT cells                          0.80%                 35%
-standard cells                      70,620 in 9,770 um2
-clk_dsp feed and trunk, M6 and M7   0.16 um in all 41     0.16 um
+setup, func, SS / TT / FF           +7.7 / +233.9 /       0 ps
+                                    +355.2 ps
+hold, func, SS / TT / FF            +19.1 / +17.4 /       0 ps
+                                    +6.3 ps
+hold, shift, SS / TT / FF           +10.3 / +15.3 /       0 ps
+                                    +6.3 ps
+clk_dsp latest sink at SS           320.2 ps              350 ps
+clk_afe latest sink at SS           269.0 ps              350 ps
+skew at SS, clk_dsp / clk_afe       57.0 / 16.7 ps        80 ps
+shift spread, all trees, SS / FF    57.0 / 40.0 ps        80 ps
+clock slew at registers, TT         40.7 ps               60 ps
+hold buffers                        4.19% of cell area    under 10%
+SLVT cells                          0.60%                 35%
+standard cells                      70,972 in 9,810 um2
+clk_dsp feed and trunk, M6 and M7   0.16 um in all 45     0.16 um
                                     segments
 ==================================  ====================  ==============
 
 The project's rule-spacing check found no other net closer to the
-grade's feed and trunk than the rule's spacing in run 042.
+grade's feed and trunk than the rule's spacing in run 044.
 
 13.4 Power and drop
 -------------------
 
-Power on the workload run at TT is 156.3 mW in run 042, 7.5 mW (5.1%)
-above the base's 148.8 mW, with 111.3 mW in the 14 macros, 11.5 mW in the
+Power on the workload run at TT is 156.3 mW in run 044, 7.4 mW (5.0%)
+above the base's 148.8 mW, with 111.3 mW in the 14 macros, 11.3 mW in the
 clock tree and 1.9 mW of leakage. The macros are counted at their typical
 Liberty power plus 2.5 mW each, so these figures are estimates, as in
 section 10. The static drop at that power, from the feed points of
 section 7.2, is 19.3 mV (2.76%) on VSS and 17.3 mV (2.47%) on VDD in
-run 042, both at the delay-line macro u_fft.u_fft_dl64 in the south-east,
+run 044, both at the delay-line macro u_fft.u_fft_dl64 in the south-east,
 within the 3% budget. The grid is that of release 1.0.1, unchanged.

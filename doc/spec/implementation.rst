@@ -35,8 +35,8 @@ utilization at the floorplan    53.1%
 
 Synthesis maps the whole design flat, with LVT, RVT and SLVT cells
 offered to ABC at a delay goal of 700 ps; the flops are DFFHQN, which have
-scan twins. The current netlist holds 62,246 cells, all LVT, with 9,905
-scan flops and 14 reset synchronizer flops. For the count by unit each
+scan twins. The netlist of run 044 holds 62,289 cells, all LVT, with
+9,914 scan flops and 16 reset synchronizer flops. For the count by unit each
 unit is mapped on its own, which gives the figures of the following table
 (standard cells only, macros left out of the area).
 
