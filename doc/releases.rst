@@ -903,8 +903,19 @@ runs/signoff.csv::
 The ECO's frozen table excepts the 30 gates that the ECO sweeps, by
 instance name, and named them as synthesis numbered them for release 1.3.
 The new RTL shifts the numbering by 380, and the table now names the 30
-AO21 gates of this layout. The release's judgement with ``--release``
-is run 045.
+AO21 gates of this layout.
+
+Run 045 ran ``make signoff SIGNOFF_FLAGS=--release`` at release commit
+4c59667 on run 044's build, where no layout stage ran again, and ended
+after 3,841 s with every step passing::
+
+   SIGNOFF PASS dmtrx: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS dmtrx_eco: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS dmtrx_1200: 31 passed; not applicable: antenna, levels, faults
+   make signoff: releases 1.0.1, 1.1 and 1.2 passed
+
+No second clean build of release 1.4 was made to compare its files with
+run 044's.
 
 8.3 Figures
 -----------

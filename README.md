@@ -23,7 +23,8 @@ M7 in red.
 
 The locked targets and the figures of the three layouts of release 1.4
 are given in the following table, from run 044, which built them from an
-empty build/ at commit b16403b and judged each with the sign-off command.
+empty build/ at commit b16403b and judged each with the sign-off command,
+and which run 045 repeated with `--release` at the release commit.
 The figures of earlier releases, and a before-and-after table for each
 configuration, are in the Morwong-DMTRX Release Notes, sections 3.3, 4.4,
 5.4, 7.3 and 8.3. Slack is the worst over all paths of the
@@ -117,7 +118,7 @@ runs, are listed in the following table.
 | 1.2 | 1f5c046 | signoff/dmtrx_1200.toml | SIGNOFF PASS dmtrx_1200: 30 passed, 31 passed with `--release` (run 037) | 036 (layout and sign-off), 037 (`make signoff` release run) |
 | 1.2.1 | ee1b117 | all three | SIGNOFF PASS dmtrx, dmtrx_eco and dmtrx_1200: 31 passed each, with `--release`, from an empty build/ | 040 (`make signoff` release run, 7,907 s) |
 | 1.3 | 9dc34c0 | all three | SIGNOFF PASS dmtrx, dmtrx_eco and dmtrx_1200: 31 passed each, with `--release`, from an empty build/ | 041 (trunk rule, checks), 042 (working build), 043 (`make signoff` release run, 8,325 s) |
-| 1.4 | the commit that adds this row | all three | SIGNOFF PASS dmtrx 30 passed, dmtrx_1200 30 passed, with `--record`; dmtrx_eco 29 passed and failed frozen on the cell names of its exception list, since renamed; release judgement in run 045 | 044 (layouts from an empty build/ at b16403b, 8,706 s, and sign-off runs) |
+| 1.4 | 4c59667 | all three | SIGNOFF PASS dmtrx, dmtrx_eco and dmtrx_1200: 31 passed each, with `--release` | 044 (layouts from an empty build/ at b16403b, 8,706 s, judged with `--record`), 045 (`make signoff` release run on run 044's build, 3,841 s) |
 
 Release 1.4 mends four faults of the RTL and one of the constraints,
 each with a test that fails on release 1.3 and passes now, and builds the
@@ -136,7 +137,13 @@ clk_dsp at the pins (section 3.3). Run 044 built the three layouts in one
 constraints of the release, in 8,706 s. Its sign-off steps stopped at
 once, because `--record` can't be combined with `--release`, and its own
 checks (9 of 9) and view checks (6 of 6) passed in each configuration.
-The three configurations were then judged with `--record`.
+The three configurations were then judged with `--record`, and the ECO's
+frozen table was given this layout's names for the 30 gates it sweeps.
+At release commit 4c59667, `make signoff SIGNOFF_FLAGS=--release` on
+that build (run 045) rebuilt no layout stage and ended with the three
+verdicts of the table above, every own check and view check passing, and
+`make signoff: releases 1.0.1, 1.1 and 1.2 passed`
+(runs/045_release_1_4.rst).
 
 Release 1.3 builds all three layouts again. The clk_dsp feed and trunk
 keep their non-default rule through every detailed route and are drawn
@@ -160,14 +167,14 @@ and so do the base's and the ECO's databases (runs/043_release_1_3.rst).
 
 ## Status
 
-Release 1.4 is built and judged in run 044, and its judgement with
-`--release` (run 045) is recorded in runs/ when it ends. In run 044 the
-base and the grade passed the `signoff` command (30 checks each, with
-`--record`, which leaves the record check out), and every configuration
-passed its nine own checks and its six view checks. The ECO of release
-1.1 passed 29 checks and failed frozen only, because its exception list
-named the 30 swept gates by their release 1.3 instance names; the list
-now names this layout's 30 (signoff/dmtrx_eco.toml). The RTL changed for
+Release 1.4 (commit 4c59667) is signed off: in run 045 each of the three
+configurations passed the `signoff` command with `--release` (31 checks
+each), its nine own checks and its six view checks, on the layouts that
+run 044 built from an empty build/. The figures above are run 044's,
+which run 045 repeated. After the release commit only documents (run
+044's figures in the Integration Notes and the implementation section,
+run 045 in the Release Notes), this README and runs/ changed. A second clean build of release 1.4, to compare its
+files with run 044's, was not made. The RTL changed for
 the faults of section 8 of the Release Notes and is otherwise frozen; a
 later change needs a reason from a report, a review or a failing test.
 The design is flat. Closed are the specifications and review record, the
