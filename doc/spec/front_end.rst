@@ -129,8 +129,9 @@ number of the next symbol. A write in the cycle of a count 0 leaves the
 starting symbol with the old number.
 
 rst_gearbox alone keeps both numbers, because the far transmitter keeps
-counting. A restart keeps them as well, so the symbol passed after a
-restart takes the next number.
+counting. A sample of count 0 at the clk_dsp edge that takes rst_gearbox
+still moves the numbers on, though it is not passed. A restart keeps them
+as well, so the symbol passed after a restart takes the next number.
 
 The KK front end delivers each sample's gb_symbol as kk_symbol. It keeps
 the numbers of the two latest symbols and carries one parity bit per sample

@@ -173,7 +173,9 @@ each), its nine own checks and its six view checks, on the layouts that
 run 044 built from an empty build/. The figures above are run 044's,
 which run 045 repeated. After the release commit only documents (run
 044's figures in the Integration Notes and the implementation section,
-run 045 in the Release Notes), this README and runs/ changed. A second clean build of release 1.4, to compare its
+run 045 in the Release Notes, and a sentence of the Functional
+Specification, section 5.4, on the symbol numbers at the clk_dsp edge
+that takes rst_gearbox), this README and runs/ changed. A second clean build of release 1.4, to compare its
 files with run 044's, was not made. The RTL changed for
 the faults of section 8 of the Release Notes and is otherwise frozen; a
 later change needs a reason from a report, a review or a failing test.
