@@ -969,11 +969,16 @@ are open:
   ``make reset-paths`` lists them and does not fail on them, because
   every clk_dsp register restarts on rst_dsp and the four-state reset
   check shows no output depending on their contents after it.
-* The deadline test's second bound is tested with SWAP_LEAD plus
-  SWAP_MARGIN at 32,815 and 32,777, not at its edge.
 * The gearbox crossing lets clk_afe arrive at most 7.2 ps (grade) and
   8.6 ps (base) before clk_dsp at the pins, a tight figure for a chip
   tree (integration notes, section 3.3).
 * The open items of section 7.4 stand for 1.4, with the mutant survivors
   D:2, D:90 and D:106 in the base's draw and D:2, D:7, D:90 and D:106 in
   the ECO's and the grade's.
+
+After the release commit the control unit bench gained the deadline_far
+run, with no change to the RTL or the layouts, which places the deadline
+test's second bound at its edge: S 32,759 symbols ahead of the tested
+count commits and 32,760 is late (functional specification, section
+8.13). Before it, the bound was run only with SWAP_LEAD plus SWAP_MARGIN
+at 32,815 and 32,777.

@@ -288,6 +288,15 @@ def test_far_swap_symbol(bench):
     assert outcomes == [("64", "32751", "4", "0", "0"), ("32768", "9", "4", "0", "0")]
 
 
+def test_far_limit_edge(bench):
+    out = run_bench(bench, "+test=deadline_far", "+seed=18")
+    outcomes = re.findall(r"^DEADLINE_FAR delay \d+ counts (\w+) (\w+) (\w+) ahead (\d+) late (\d)$", out, re.M)
+    assert len(outcomes) == 12
+    # S 32,760 symbols ahead of the tested count is late, 32,759 commits
+    assert ("fff9", "32760", "1") in [(o[1], o[3], o[4]) for o in outcomes]
+    assert ("fffa", "32759", "0") in [(o[1], o[3], o[4]) for o in outcomes]
+
+
 @pytest.mark.parametrize("take", [15, 16])
 def test_margin_at_framer_bound(bench, take):
     out = run_bench(bench, "+test=margin", f"+take={take}", "+seed=17")

@@ -506,44 +506,49 @@ rules). The tests in ``tests/test_control.py`` build the unit testbench
 at their real clock periods with stand-ins for the tone processor, the
 gearbox and the framer. Its runs are listed below.
 
-===========  ===================================================================
-Run          Checks
-===========  ===================================================================
-engine       ten snapshots (ties, bit-target stop, energy-budget stop, equal
-             tones, free increments, over increments, zero target): shadow table
-             equal to the model and to the greedy reference, cycle count equal to
-             the model and within 16,384, INCREMENT reads, message equal to the
-             model's, swap and STATUS; one run with a snapshot pass at the start
-oam          framer ready at 55% with stalls below 16 cycles, a rst_oam_n pulse
-             of 30 ns in each of 16 clk_dsp cycles after a transfer, a rst_dsp_n
-             pulse mid-message: prefix of each cut message correct, header
-             first after a reset, LINK_ABORTED and ABORT_COUNT, no swap, word
-             held while waiting, oam_valid 0 from rst_dsp_n's assertion on
-check_offer  the committed check word held at the port, rst_oam_n falling 1.9 ns
-             before the edge that takes it: swap at S, no LINK_ABORTED; the
-             same with rst_dsp_n: no word passes; a reset with a late check
-             word at the port: resend cut, nothing counted after abandonment
-check_taken  rst_oam_n 0.1 to 3.1 ns after the edge that takes the check word,
-             in steps of 0.2 ns: swap at S and no LINK_ABORTED each time
-check_sweep  rst_oam_n every 0.4 ns from the offer of the check word until
-             SWAP_PENDING: the block swaps exactly when the framer took the
-             word, and decides within 25 cycles of link_up falling
-far_swap     SWAP_LEAD 64 with SWAP_MARGIN 32,751, and 0x8000 with 9: four
-             late messages, abandonment, no swap
-margin       reset values, the framer taking each word in the 15th or 16th
-             clk_oam cycle: committed, swap at S
-deadline     S across the 16-bit wrap, the count moved from S - L - 2 to S - L - 1
-             in each of 12 cycles around the test, committed with the change one
-             cycle after the tested cycle and late with it in the tested cycle,
-             resend, LATE_COUNT, starts refused while computing and while
-             pending, abandonment after RETRY_LIMIT resends
-regs         reset values, read-back and clamps, pulses, unlisted addresses, all
-             windows with DATA_HIGH, read-only windows, LOAD_SHADOW while busy,
-             W1C with an event in the clearing cycle, reg_irq timing, saturation
-resets       each reset alone and together with an access in the first cycle
-             after it, a 30 ns rst_dsp_n and rst_reg_n in each of 90 clk_dsp
-             cycles of a write, checked for exactly one effect
-===========  ===================================================================
+============  ===================================================================
+Run           Checks
+============  ===================================================================
+engine        ten snapshots (ties, bit-target stop, energy-budget stop, equal
+              tones, free increments, over increments, zero target): shadow table
+              equal to the model and to the greedy reference, cycle count equal to
+              the model and within 16,384, INCREMENT reads, message equal to the
+              model's, swap and STATUS; one run with a snapshot pass at the start
+oam           framer ready at 55% with stalls below 16 cycles, a rst_oam_n pulse
+              of 30 ns in each of 16 clk_dsp cycles after a transfer, a rst_dsp_n
+              pulse mid-message: prefix of each cut message correct, header
+              first after a reset, LINK_ABORTED and ABORT_COUNT, no swap, word
+              held while waiting, oam_valid 0 from rst_dsp_n's assertion on
+check_offer   the committed check word held at the port, rst_oam_n falling 1.9 ns
+              before the edge that takes it: swap at S, no LINK_ABORTED; the
+              same with rst_dsp_n: no word passes; a reset with a late check
+              word at the port: resend cut, nothing counted after abandonment
+check_taken   rst_oam_n 0.1 to 3.1 ns after the edge that takes the check word,
+              in steps of 0.2 ns: swap at S and no LINK_ABORTED each time
+check_sweep   rst_oam_n every 0.4 ns from the offer of the check word until
+              SWAP_PENDING: the block swaps exactly when the framer took the
+              word, and decides within 25 cycles of link_up falling
+far_swap      SWAP_LEAD 64 with SWAP_MARGIN 32,751, and 0x8000 with 9: four
+              late messages, abandonment, no swap
+margin        reset values, the framer taking each word in the 15th or 16th
+              clk_oam cycle: committed, swap at S
+deadline      S across the 16-bit wrap, the count moved from S - L - 2 to S - L - 1
+              in each of 12 cycles around the test, committed with the change one
+              cycle after the tested cycle and late with it in the tested cycle,
+              resend, LATE_COUNT, starts refused while computing and while
+              pending, abandonment after RETRY_LIMIT resends
+deadline_far  SWAP_LEAD 10 with SWAP_MARGIN 32,751 from a count of 0xFFF8 (S
+              0x7FF1), the count moved from 0xFFF9 to 0xFFFA in each of 12 cycles
+              around the test: committed with S 32,759 ahead of the tested count
+              and the swap at S, late with it 32,760 ahead, three late resends,
+              abandonment and no swap, LATE_COUNT
+regs          reset values, read-back and clamps, pulses, unlisted addresses, all
+              windows with DATA_HIGH, read-only windows, LOAD_SHADOW while busy,
+              W1C with an event in the clearing cycle, reg_irq timing, saturation
+resets        each reset alone and together with an access in the first cycle
+              after it, a 30 ns rst_dsp_n and rst_reg_n in each of 90 clk_dsp
+              cycles of a write, checked for exactly one effect
+============  ===================================================================
 
 The resets, oam and regs runs are also made from random initial values of
 every flop and memory bit, clock-gate latches included. The regs, resets
@@ -551,8 +556,7 @@ and check_offer runs are also made under Icarus, where every flop and
 memory bit starts unknown, and an unknown control output of any of the four
 units after its reset fails the run. The symbol count runs at one symbol
 every 544 clk_dsp cycles in the check_offer, check_taken, check_sweep,
-far_swap and margin runs. The exact bound of the deadline test's second
-limit (32,759 commits, 32,760 is late) is not placed by any run.
+far_swap and margin runs.
 
 ``tests/test_reset_race.py`` runs the top level under Icarus
 (``tb/unit/reset_race_tb.sv``) with the sampled value of rst_reg_link, then

@@ -902,6 +902,8 @@ module ctrl_tb;
       test_check_sweep();
     end else if (test_name == "far_swap") begin
       test_far_swap();
+    end else if (test_name == "deadline_far") begin
+      test_deadline_far();
     end else if (test_name == "margin") begin
       test_margin();
     end else if (test_name == "regs") begin
@@ -1542,6 +1544,112 @@ module ctrl_tb;
     power_up();
     far_swap(16'd64, 16'd32751);
     far_swap(16'h8000, 16'd9);
+  endtask
+
+  // ==========================================================================
+  // Test: the deadline test's far limit at its edge
+  // ==========================================================================
+  // SWAP_LEAD 10 and SWAP_MARGIN 32,751 from a count of 0xFFF8 give
+  // S = 0x7FF1. The count moves from 0xFFF9 to 0xFFFA near the deadline
+  // test, so the tested count leaves S 32,760 symbols ahead (late) or
+  // 32,759 ahead (committed), while S - L - C stays far above 2.
+  task automatic test_deadline_far();
+    int          late_before;
+    int          committed_before;
+    int          late_start;
+    logic [31:0] data;
+    bit          seen_commit_edge;
+    bit          seen_late_edge;
+    logic        late_outcome;
+    logic        expected_late;
+    logic [15:0] swap;
+    logic [15:0] ahead;
+    logic [15:0] distance;
+
+    for (int k = 0; k < 256; k++) begin
+      snr_table[k] = 16'h0900 + 16'((k * 53) % 400);
+    end
+    symbol_period = 0;
+    ready_percent = 100;
+    power_up();
+    reg_wr(16'h0018, 32'd10);
+    reg_wr(16'h001C, 32'd32751);
+    seen_commit_edge = 0;
+    seen_late_edge = 0;
+    late_start = messages_late;
+
+    for (int delay = 0; delay < 12; delay++) begin
+      reg_wr(16'h0014, 32'hFFF8);
+      hold_swap_word = 1'b1;
+      offer_seen = 1'b0;
+      late_before = messages_late;
+      committed_before = messages_committed;
+      reg_wr(16'h0040, 32'd1);
+      wait (received_count == 257 && oam_valid);
+      swap = swap_symbol;
+      if (swap != 16'h7FF1) begin
+        fail($sformatf("S is %h, expected 7FF1", swap));
+      end
+      bump_count(1);
+      dsp_cycles(60);
+      @(posedge clk_oam);
+      hold_swap_word = 1'b0;
+      wait (received_count != 257);
+      @(posedge clk_dsp);
+      dsp_cycles(delay);
+      count_bump <= 1'b1;
+      @(posedge clk_dsp);
+      count_bump <= 1'b0;
+      wait (messages_late > late_before || messages_committed > committed_before);
+      wait (offer_seen);
+      late_outcome  = messages_late > late_before;
+      ahead         = swap - offer_count_tested;
+      distance      = swap - 16'd10 - offer_count_tested;
+      expected_late = distance >= 16'h8000 || distance < 16'd2 || ahead > 16'd32759;
+      $display("DEADLINE_FAR delay %0d counts %h %h %h ahead %0d late %0d", delay, offer_count_before,
+               offer_count_tested, offer_count_after, ahead, late_outcome);
+      if (late_outcome != expected_late) begin
+        fail($sformatf("far deadline outcome %0d with S %0d ahead, expected %0d", late_outcome, ahead,
+                       expected_late));
+      end
+      if (offer_count_before == 16'hFFF9 && offer_count_tested == 16'hFFFA && !late_outcome) begin
+        seen_commit_edge = 1;
+      end
+      if (offer_count_tested == 16'hFFF9 && offer_count_after == 16'hFFFA && late_outcome) begin
+        seen_late_edge = 1;
+      end
+      if (late_outcome) begin
+        // The resends see S the same 32,761 symbols ahead, so all are late
+        // and the run is abandoned without a swap.
+        wait_idle(2000000);
+        for (int waited = 0; waited < 2000 && messages_late < late_before + 4; waited++) begin
+          @(posedge clk_dsp);
+        end
+        if (messages_committed != committed_before || messages_late != late_before + 4) begin
+          fail($sformatf("after a late message: %0d committed, %0d late", messages_committed - committed_before,
+                         messages_late - late_before));
+        end
+        reg_rd(16'h0008, data);
+        if (data[3] !== 1'b1) begin
+          fail($sformatf("IRQ_STATUS %h without MESSAGE_ABANDONED", data));
+        end
+      end else begin
+        // Committed: the count moves to just before S and the swap is made
+        reg_wr(16'h0014, 32'h7FF0);
+        finish_swap();
+        if (swap_count != 16'h7FF1) begin
+          fail($sformatf("swap at %h, expected 7FF1", swap_count));
+        end
+      end
+      reg_wr(16'h0008, 32'h3F);
+    end
+    if (!seen_commit_edge || !seen_late_edge) begin
+      fail("the sweep missed an edge of the far limit");
+    end
+    reg_rd(16'h0044, data);
+    if (data[7:0] != 8'(messages_late - late_start)) begin
+      fail($sformatf("LATE_COUNT %0d, expected %0d", data[7:0], messages_late - late_start));
+    end
   endtask
 
   // ==========================================================================
