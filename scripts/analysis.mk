@@ -67,3 +67,10 @@ crossing-margin:
 compare-builds:
 	@test -n "$(OTHER)" || { echo "compare-builds: name the other build folder with OTHER="; exit 1; }
 	python3 scripts/compare_builds.py build $(OTHER)
+
+# Cells, standard-cell area and flops by unit, from synthesis's count by unit
+# (each unit mapped on its own), as the implementation section's table
+.PHONY: unit-table
+
+unit-table:
+	python3 scripts/unit_table.py $(ANALYSIS_FLOW)/reports/synth_units.txt

@@ -36,21 +36,26 @@ utilization at the floorplan    53.1%
 Synthesis maps the whole design flat, with LVT, RVT and SLVT cells
 offered to ABC at a delay goal of 700 ps; the flops are DFFHQN, which have
 scan twins. The netlist of run 044 holds 62,289 cells, all LVT, with
-9,914 scan flops and 16 reset synchronizer flops. For the count by unit each
-unit is mapped on its own, which gives the figures of the following table
-(standard cells only, macros left out of the area).
+9,914 scan flops and 16 reset synchronizer flops. For the count by unit
+synthesis maps each unit on its own (reports/synth_units.txt of each
+build), and ``make unit-table`` (``scripts/unit_table.py``) turns that
+count into the following table, here from run 044's synthesis: standard
+cells only, macros left out of the cells and the area. The units'
+60,257 cells and the flat netlist's 62,289 are counts of two different
+mappings: the units apart, and the whole design flat with its macros,
+tie cells and buffers.
 
 ================  ========  ==========  =======
 Unit              Cells     Area um2    Flops
 ================  ========  ==========  =======
-u_tone            23,513    2,915       2,876
-u_fft             17,989    2,597       3,430
-u_kk              9,338     1,336       1,745
-u_loader          4,811     641         825
-u_regbank         1,709     220         343
+u_tone            23,522    2,922       2,876
+u_fft             17,765    2,603       3,430
+u_kk              9,371     1,339       1,745
+u_loader          4,913     654         830
+u_regbank         1,708     220         343
 u_packer          914       114         137
-u_oam             816       117         193
-u_regport         639       91          182
+u_oam             825       120         197
+u_regport         634       91          182
 u_gearbox         473       67          116
 u_afe             132       22          65
 ================  ========  ==========  =======

@@ -175,7 +175,11 @@ which run 045 repeated. After the release commit only documents (run
 044's figures in the Integration Notes and the implementation section,
 run 045 in the Release Notes, and a sentence of the Functional
 Specification, section 5.4, on the symbol numbers at the clk_dsp edge
-that takes rst_gearbox), this README and runs/ changed. A second clean build of release 1.4, to compare its
+that takes rst_gearbox, and the count by unit of the implementation
+section, now run 044's from `make unit-table`), this README, runs/,
+scripts/unit_table.py and the control unit bench changed. The bench's deadline_far run places the deadline test's second
+bound at its edge: S 32,759 symbols ahead of the tested count commits,
+32,760 is late (Functional Specification, section 8.13). A second clean build of release 1.4, to compare its
 files with run 044's, was not made. The RTL changed for
 the faults of section 8 of the Release Notes and is otherwise frozen; a
 later change needs a reason from a report, a review or a failing test.
@@ -207,9 +211,6 @@ Notes, section 1.3. The following items are open:
   reset path check lists them and does not fail on them, because every
   clk_dsp register restarts on rst_dsp and the four-state reset check
   shows no output depending on their contents after it.
-- The deadline test's second bound is tested with SWAP_LEAD plus
-  SWAP_MARGIN at 32,815 and 32,777, not at its edge (S 32,759 and 32,760
-  symbols ahead of the count).
 - OAM reset: a reset of rst_dsp_n that asserts within the framer's setup
   window of a clk_oam edge makes oam_valid fall inside that window, as an
   asynchronous reset must.
@@ -226,6 +227,11 @@ Notes, section 1.3. The following items are open:
   about 239,000 access points (12 in run 041's pair, 42 in run 043's) in
   the order its threads finish. At one thread it would take about 18
   minutes in place of 2.4, which was not tried.
+- A comment of flow/synth.tcl says that the flat mapping gives the
+  smaller total of the two; in run 044 it gives the larger (62,289 cells
+  against 60,257 in the ten units without macros). The comment is kept,
+  because synthesis redoes on its script's content and every layout would
+  be built again.
 - The router of an ECO reads the trunk's stored M6 and M7 segments at the
   default width while it routes other nets, so the rule's spacing to them
   is measured afterwards by the rule spacing check, not ensured by
