@@ -228,8 +228,8 @@ Notes, section 1.3. The following items are open:
   the order its threads finish. At one thread it would take about 18
   minutes in place of 2.4, which was not tried.
 - A comment of flow/synth.tcl says that the flat mapping gives the
-  smaller total of the two; in run 044 it gives the larger (62,289 cells
-  against 60,257 in the ten units without macros). The comment is kept,
+  smaller total of the two; in run 044 it gives the larger (62,275
+  standard cells against 60,257 in the ten units). The comment is kept,
   because synthesis redoes on its script's content and every layout would
   be built again.
 - The router of an ECO reads the trunk's stored M6 and M7 segments at the
