@@ -914,8 +914,16 @@ after 3,841 s with every step passing::
    SIGNOFF PASS dmtrx_1200: 31 passed; not applicable: antenna, levels, faults
    make signoff: releases 1.0.1, 1.1 and 1.2 passed
 
-No second clean build of release 1.4 was made to compare its files with
-run 044's.
+Run 046 built release 1.4 a second time, from a clean clone of commit
+63d65f5 (which differs from 4c59667 only in documents, README and runs/)
+with an empty build/ and HOME, in one ``make signoff
+SIGNOFF_FLAGS=--release`` of 12,015 s, and ended with the same three
+verdicts and every own and view check passing. Its netlists, final DEFs,
+GDS and hand-off views equal run 044's, and so does every database of the
+base and the ECO; of the grade's, only 8_groute.odb and 8_shift_hold.odb
+differ as bytes (their DEF text is equal). The base's mutant figure read
+28 of 30 there, against 29 of 30 in run 045, because sign-off's
+equivalence proof did not take D:7 in that run (runs/046).
 
 8.3 Figures
 -----------

@@ -42,3 +42,4 @@ run,design,stage,clk_dsp_wns_ps,clk_dsp_tns_ps,hold_ps,overflow,drc,cells,die_ar
 043,"clean clone of release commit 9dc34c0 from an empty build/ (base, ECO of 1.1 and grade of release 1.3)",make signoff SIGNOFF_FLAGS=--release (all three PASS),7.9,0.0,4.3,0,0,70620,25964.1,9770.4,2.47,2.76,043_release_1_3.rst
 044,"clean clone of commit b16403b from an empty build/ (base, ECO of 1.1 and grade of release 1.4); figures of the grade",make signoff then signoff --record (base and grade PASS; ECO frozen list renamed),7.7,0.0,6.3,0,0,70972,25964.1,9810.2,2.47,2.76,044_release_1_4_build.rst
 045,"run 044's build at release commit 4c59667 (base, ECO of 1.1 and grade of release 1.4); figures of the grade",make signoff SIGNOFF_FLAGS=--release (all three PASS; no layout stage rebuilt),7.7,0.0,6.3,0,0,70972,25964.1,9810.2,2.47,2.76,045_release_1_4.rst
+046,"clean clone of commit 63d65f5 (release 1.4 with later documents) from an empty build/ (base, ECO of 1.1 and grade); figures of the grade",make signoff SIGNOFF_FLAGS=--release (all three PASS; files equal run 044's),7.7,0.0,6.3,0,0,70972,25964.1,9810.2,2.47,2.76,046_release_1_4_clean.rst

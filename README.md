@@ -118,7 +118,7 @@ runs, are listed in the following table.
 | 1.2 | 1f5c046 | signoff/dmtrx_1200.toml | SIGNOFF PASS dmtrx_1200: 30 passed, 31 passed with `--release` (run 037) | 036 (layout and sign-off), 037 (`make signoff` release run) |
 | 1.2.1 | ee1b117 | all three | SIGNOFF PASS dmtrx, dmtrx_eco and dmtrx_1200: 31 passed each, with `--release`, from an empty build/ | 040 (`make signoff` release run, 7,907 s) |
 | 1.3 | 9dc34c0 | all three | SIGNOFF PASS dmtrx, dmtrx_eco and dmtrx_1200: 31 passed each, with `--release`, from an empty build/ | 041 (trunk rule, checks), 042 (working build), 043 (`make signoff` release run, 8,325 s) |
-| 1.4 | 4c59667 | all three | SIGNOFF PASS dmtrx, dmtrx_eco and dmtrx_1200: 31 passed each, with `--release` | 044 (layouts from an empty build/ at b16403b, 8,706 s, judged with `--record`), 045 (`make signoff` release run on run 044's build, 3,841 s) |
+| 1.4 | 4c59667 | all three | SIGNOFF PASS dmtrx, dmtrx_eco and dmtrx_1200: 31 passed each, with `--release` | 044 (layouts from an empty build/ at b16403b, 8,706 s, judged with `--record`), 045 (`make signoff` release run on run 044's build, 3,841 s), 046 (`make signoff` release run from an empty build/, 12,015 s, files equal run 044's) |
 
 Release 1.4 mends four faults of the RTL and one of the constraints,
 each with a test that fails on release 1.3 and passes now, and builds the
@@ -179,8 +179,15 @@ that takes rst_gearbox, and the count by unit of the implementation
 section, now run 044's from `make unit-table`), this README, runs/,
 scripts/unit_table.py and the control unit bench changed. The bench's deadline_far run places the deadline test's second
 bound at its edge: S 32,759 symbols ahead of the tested count commits,
-32,760 is late (Functional Specification, section 8.13). A second clean build of release 1.4, to compare its
-files with run 044's, was not made. The RTL changed for
+32,760 is late (Functional Specification, section 8.13). Run 046, a
+second build of release 1.4 from an empty build/ (a clean clone of
+63d65f5, which differs from 4c59667 only in documents), passed
+`make signoff SIGNOFF_FLAGS=--release` with the three verdicts of the
+table above in 12,015 s. Its base and ECO databases, every netlist,
+final DEF and GDS and every hand-off view equal run 044's
+(runs/046_release_1_4_clean.rst). Sign-off's mutant figure of the base
+was 28 of 30 there, where run 045 read 29 of 30: the equivalence proof
+did not take D:7 in that run. The RTL changed for
 the faults of section 8 of the Release Notes and is otherwise frozen; a
 later change needs a reason from a report, a review or a failing test.
 The design is flat. Closed are the specifications and review record, the
@@ -222,11 +229,13 @@ Notes, section 1.3. The following items are open:
   clock trunk of that layout as partly extracted, and the cause is not
   found.
 - Repeatability of the grade: its netlist, final DEF and views repeat,
-  but its databases from global routing on differ between clean builds.
-  The global routing stage's pin access, at 8 threads, numbers a few of
-  about 239,000 access points (12 in run 041's pair, 42 in run 043's) in
-  the order its threads finish. At one thread it would take about 18
-  minutes in place of 2.4, which was not tried.
+  but its databases from global routing on can differ between clean
+  builds. The global routing stage's pin access, at 8 threads, numbers a
+  few of about 239,000 access points (12 in run 041's pair, 42 in run
+  043's) in the order its threads finish. In the pair of runs 044 and 046
+  only 8_groute.odb and 8_shift_hold.odb differed, and every grade
+  database from 9_route.odb on was equal. At one thread the stage would
+  take about 18 minutes in place of 2.4, which was not tried.
 - A comment of flow/synth.tcl says that the flat mapping gives the
   smaller total of the two; in run 044 it gives the larger (62,275
   standard cells against 60,257 in the ten units). The comment is kept,
