@@ -981,8 +981,9 @@ are open:
   8.6 ps (base) before clk_dsp at the pins, a tight figure for a chip
   tree (integration notes, section 3.3).
 * The open items of section 7.4 stand for 1.4, with the mutant survivors
-  D:2, D:90 and D:106 in the base's draw and D:2, D:7, D:90 and D:106 in
-  the ECO's and the grade's.
+  D:2, D:90 and D:106 in the base's draw (and D:7, which the
+  equivalence proof took in run 045 and not in run 046) and D:2, D:7,
+  D:90 and D:106 in the ECO's and the grade's.
 
 After the release commit the control unit bench gained the deadline_far
 run, with no change to the RTL or the layouts, which places the deadline

@@ -640,7 +640,8 @@ passed``), with the same four survivors.
 On the RTL of release 1.4 (run 044), draw D caught 29 of 30 and 18 of 20
 in the base, where the equivalence proof took D:7, and 28 of 30 and 18 of
 20 on the ECO's and the grade's patched sources, with the same four
-survivors.
+survivors. In run 046, a second build of the same release, the proof did
+not take D:7, and the base also read 28 of 30 with the four survivors.
 
 The checks that caught the former survivors are listed below. Each one
 tests behaviour that the specifications state at the ports.

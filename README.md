@@ -203,8 +203,9 @@ Notes, section 1.3. The following items are open:
 - Performance: the tone SNR without upsampling is about 18 dB (review item
   M2), a listed limit. At the default carrier 8.3% of the delivered bits
   are wrong (Release Notes, section 3.4).
-- Mutants: survivors D:2, D:90 and D:106 in the base's draw, and D:2,
-  D:7, D:90 and D:106 in the ECO's and the grade's, each described in the
+- Mutants: survivors D:2, D:90 and D:106 in the base's draw (and D:7,
+  which sign-off's equivalence proof took in run 045 and not in run 046),
+  and D:2, D:7, D:90 and D:106 in the ECO's and the grade's, each described in the
   top-level verification document.
 - Flow repeatability: closed for one machine (run 025), no other tried.
 - Margins of 1.4 (run 044): hold +2.9 ps at FF in the ECO of 1.1 (func
